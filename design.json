@@ -55,7 +55,7 @@
   "model": "model/galena_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/galena_ime_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_vector_interval", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

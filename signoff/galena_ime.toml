@@ -9,11 +9,11 @@ gds = "build/flow/results/asap7/galena_ime/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/galena_ime_func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/galena_ime_shift.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

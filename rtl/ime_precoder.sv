@@ -1,0 +1,296 @@
+// Precoder regeneration
+
+module ime_precoder #(
+  parameter int LANES = 4
+) (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+  input  logic              read_enable,
+  input  logic [1:0]        read_port,
+  input  logic              read_buffer,
+  input  logic              read_half,
+  input  logic              read_bank,
+  input  logic [3:0]        read_interferers,
+  input  logic              read_first_prb,
+  input  logic              read_last_prb,
+  input  logic [1:0][127:0] ce_read_data,
+  output logic              hypothesis_bank,
+  output logic [3:0]        hypothesis_index,
+  input  logic [7:0]        hypothesis_phases,
+  input  logic [7:0]        hypothesis_amplitude,
+  output logic [3:0][11:0]  vector_real,
+  output logic [3:0][11:0]  vector_imag,
+  output logic              vector_interferer,
+  output logic              vector_serving,
+  output logic              vector_first,
+  output logic              vector_last
+);
+
+  localparam int E = (10 + LANES - 1) / LANES;
+
+  // Round a scaled part half to even at bit 14
+  function automatic logic [11:0] round_scaled(logic [25:0] scaled);
+    logic round_up;
+    round_up = scaled[13] & ((|scaled[12:0]) | scaled[14]);
+    return scaled[25:14] + 12'(round_up);
+  endfunction
+
+  // Follow each read to its data
+  logic capture_valid;
+  logic [1:0] capture_port;
+  logic capture_buffer;
+  logic capture_half;
+  logic capture_bank;
+  logic [3:0] capture_interferers;
+  logic capture_first_prb;
+  logic capture_last_prb;
+  logic [127:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture_valid <= 1'b0;
+      capture_port <= '0;
+      capture_buffer <= 1'b0;
+      capture_half <= 1'b0;
+      capture_bank <= 1'b0;
+      capture_interferers <= '0;
+      capture_first_prb <= 1'b0;
+      capture_last_prb <= 1'b0;
+    end else begin
+      capture_valid <= read_enable;
+      capture_port <= read_port;
+      capture_buffer <= read_buffer;
+      capture_half <= read_half;
+      capture_bank <= read_bank;
+      capture_interferers <= read_interferers;
+      capture_first_prb <= read_first_prb;
+      capture_last_prb <= read_last_prb;
+    end
+  end
+
+  assign read_word = ce_read_data[capture_buffer];
+
+  // Capture the port words into the PRB register halves
+  logic [1:0][3:0][127:0] prb_word;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar port = 0; port < 4; port++) begin : g_port
+      logic word_clk;
+      logic [127:0] word;
+
+      galena_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (reset | (capture_valid && capture_half == half && capture_port == port)),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        if (reset) begin
+          word <= '0;
+        end else begin
+          word <= read_word;
+        end
+      end
+
+      assign prb_word[half][port] = word;
+    end
+  end
+
+  // Step through the later hypotheses of a PRB, one every E cycles
+  logic first_slot;
+  logic serving_slot;
+  logic step_slot;
+  logic stepper_half;
+  logic stepper_bank;
+  logic stepper_first_prb;
+  logic stepper_last_prb;
+  logic [2:0] stepper_remaining;
+  logic [3:0] stepper_hypothesis;
+  logic [1:0] stepper_wait;
+
+  assign first_slot = capture_valid && capture_port == 2'd3;
+  assign step_slot = stepper_remaining != 3'd0 && stepper_wait == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      serving_slot <= 1'b0;
+      stepper_half <= 1'b0;
+      stepper_bank <= 1'b0;
+      stepper_first_prb <= 1'b0;
+      stepper_last_prb <= 1'b0;
+      stepper_remaining <= '0;
+      stepper_hypothesis <= '0;
+      stepper_wait <= '0;
+    end else begin
+      serving_slot <= first_slot;
+      if (first_slot) begin
+        stepper_half <= capture_half;
+        stepper_bank <= capture_bank;
+        stepper_first_prb <= capture_first_prb;
+        stepper_last_prb <= capture_last_prb;
+        stepper_remaining <= 3'(capture_interferers - 4'd1);
+        stepper_hypothesis <= 4'd2;
+        stepper_wait <= 2'(E - 1);
+      end else if (step_slot) begin
+        stepper_remaining <= stepper_remaining - 3'd1;
+        stepper_hypothesis <= stepper_hypothesis + 4'd1;
+        stepper_wait <= 2'(E - 1);
+      end else if (stepper_wait != 2'd0) begin
+        stepper_wait <= stepper_wait - 2'd1;
+      end
+    end
+  end
+
+  // Look up the hypothesis of the slot
+  logic slot_half;
+  logic slot_first;
+  logic slot_last;
+  logic [3:0][127:0] slot_words;
+
+  always_comb begin
+    if (first_slot) begin
+      slot_half = capture_half;
+      hypothesis_bank = capture_bank;
+      hypothesis_index = 4'd1;
+      slot_first = capture_first_prb;
+      slot_last = capture_last_prb && capture_interferers == 4'd1;
+    end else if (serving_slot) begin
+      slot_half = stepper_half;
+      hypothesis_bank = stepper_bank;
+      hypothesis_index = 4'd0;
+      slot_first = stepper_first_prb;
+      slot_last = stepper_last_prb;
+    end else begin
+      slot_half = stepper_half;
+      hypothesis_bank = stepper_bank;
+      hypothesis_index = stepper_hypothesis;
+      slot_first = 1'b0;
+      slot_last = stepper_last_prb && stepper_remaining == 3'd1;
+    end
+  end
+
+  // The first hypothesis takes port 3 straight from the SRAM, one cycle
+  // before the PRB register holds it.
+  assign slot_words[0] = prb_word[slot_half][0];
+  assign slot_words[1] = prb_word[slot_half][1];
+  assign slot_words[2] = prb_word[slot_half][2];
+  assign slot_words[3] = first_slot ? read_word : prb_word[slot_half][3];
+
+  // Form the co-phasing sums
+  logic [3:0][18:0] cophase_real_next;
+  logic [3:0][18:0] cophase_imag_next;
+
+  always_comb begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      cophase_real_next[antenna] = '0;
+      cophase_imag_next[antenna] = '0;
+      for (int port = 0; port < 4; port++) begin
+        logic [1:0] phase;
+        logic [15:0] part_real;
+        logic [15:0] part_imag;
+        logic [18:0] term_real;
+        logic [18:0] term_imag;
+        logic negate_real;
+        logic negate_imag;
+        phase = hypothesis_phases[2*port +: 2];
+        part_real = slot_words[port][32*antenna +: 16];
+        part_imag = slot_words[port][32*antenna+16 +: 16];
+        term_real = phase[0] ? {{3{part_imag[15]}}, part_imag} : {{3{part_real[15]}}, part_real};
+        term_imag = phase[0] ? {{3{part_real[15]}}, part_real} : {{3{part_imag[15]}}, part_imag};
+        negate_real = phase[0] ^ phase[1];
+        negate_imag = phase[1];
+        cophase_real_next[antenna] += (negate_real ? ~term_real : term_real) + 19'(negate_real);
+        cophase_imag_next[antenna] += (negate_imag ? ~term_imag : term_imag) + 19'(negate_imag);
+      end
+    end
+  end
+
+  // Register the co-phasing sums with their amplitude
+  logic sum_clk;
+  logic sum_interferer;
+  logic sum_serving;
+  logic sum_first;
+  logic sum_last;
+  logic [7:0] sum_amplitude;
+  logic [3:0][18:0] cophase_real;
+  logic [3:0][18:0] cophase_imag;
+
+  galena_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (reset | first_slot | serving_slot | step_slot),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (reset) begin
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+      sum_amplitude <= '0;
+      cophase_real <= '0;
+      cophase_imag <= '0;
+    end else begin
+      sum_first <= slot_first;
+      sum_last <= slot_last;
+      sum_amplitude <= hypothesis_amplitude;
+      cophase_real <= cophase_real_next;
+      cophase_imag <= cophase_imag_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_interferer <= 1'b0;
+      sum_serving <= 1'b0;
+    end else begin
+      sum_interferer <= first_slot | step_slot;
+      sum_serving <= serving_slot;
+    end
+  end
+
+  // Scale by the amplitude and round into the vector register (P)
+  logic vector_clk;
+  logic [3:0][11:0] vector_real_next;
+  logic [3:0][11:0] vector_imag_next;
+
+  always_comb begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      vector_real_next[antenna] = round_scaled(26'($signed(cophase_real[antenna]) * $signed({1'b0, sum_amplitude})));
+      vector_imag_next[antenna] = round_scaled(26'($signed(cophase_imag[antenna]) * $signed({1'b0, sum_amplitude})));
+    end
+  end
+
+  galena_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (reset | sum_interferer | sum_serving),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    if (reset) begin
+      vector_real <= '0;
+      vector_imag <= '0;
+      vector_first <= 1'b0;
+      vector_last <= 1'b0;
+    end else begin
+      vector_real <= vector_real_next;
+      vector_imag <= vector_imag_next;
+      vector_first <= sum_first;
+      vector_last <= sum_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vector_interferer <= 1'b0;
+      vector_serving <= 1'b0;
+    end else begin
+      vector_interferer <= sum_interferer;
+      vector_serving <= sum_serving;
+    end
+  end
+
+endmodule
