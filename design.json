@@ -6,6 +6,7 @@
     "rtl/galena_reset_sync.sv",
     "rtl/galena_ram_256x128.sv",
     "rtl/galena_ram_256x64.sv",
+    "rtl/ime_csa_tree.sv",
     "rtl/ime_lane.sv",
     "rtl/ime_lanes.sv",
     "rtl/ime_precoder.sv",
@@ -15,6 +16,7 @@
     "rtl/ime_writeback.sv",
     "rtl/ime_engine.sv",
     "rtl/ime_record_queue.sv",
+    "rtl/ime_sinr_mac.sv",
     "rtl/ime_sinr.sv",
     "rtl/ime_egress.sv",
     "rtl/ime_result.sv",
@@ -26,16 +28,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "galena_ime_tb",
-    "files": ["tb/galena_ime_tb.sv"],
+    "files": [
+      "tb/galena_ime_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -48,14 +72,29 @@
       "+test=backpressure",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=missing"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/galena_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_vector_interval", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vector_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -34,3 +34,72 @@ A case ``NAME`` is a set of files in ``tests/cases/`` that ``$readmemh`` can rea
      - Line 0: channel-estimate beats. Line 1: residual beats. Line 2: expected result beats. Line 3: expected status word, with ``update_refused`` at 0. Line 4: resources. Line 5: interferer vectors of every resource but the first. Line 6: configurations.
 
 The expected files assume that every beat of both streams is delivered in file order, that the first configuration is in place before the first packet, and, for ``rec_alt``, the second. Timing does not change the expected records, because pairing, dropping and skipping depend only on the order of each stream.
+
+Testbench runs
+--------------
+
+The testbench ``galena_ime_tb`` (``tb/galena_ime_tb.sv``) holds one ``galena_ime`` as ``dut`` and reads one case from ``tests/cases`` with ``$readmemh``. You run it from the project root with ``+test=NAME``. ``+case=NAME`` gives a run another case, ``+seed=N`` changes its random gaps and ready pattern, and ``+period_ns`` sets the ``clk`` period, which is 0.941 ns by default. ``ring_clk`` runs at 10 ns from an offset of 3.217 ns, so its edges drift against those of ``clk``.
+
+Every run asserts both resets at power-up, shifts the first configuration into the ring bit 0 first and updates it. Both input streams start in the first cycle after the core reset, so packets wait in their buffers until the configuration lands. The bench samples the ports at each rising edge and judges them, and changes its own inputs, at the falling edge. A source holds a beat until it is taken and drives random data while ``tvalid`` is low. In every run the bench checks that:
+
+* every result record matches ``NAME.rec.hex`` bit for bit, or, for a case with two configurations, that all records of a resource match one of ``NAME.rec.hex`` and ``NAME.rec_alt.hex``, and that no resource after the first one on the second list goes back to the first,
+* ``ce_tready``, ``cim_tready`` and ``rec_tvalid`` are low from the second rising ``clk`` edge after ``rst_n`` falls to the fourth edge after it rises, and a beat offered in the next cycle is taken,
+* ``rec_tvalid``, ``rec_tdata`` and ``rec_tlast`` hold while ``rec_tready`` is low, except in the reset window,
+* the status word captured at the end equals meta line 3, with ``update_refused`` set to the refusals that the run provokes.
+
+A status word captured in mid-run must have no 8-bit counter above its final value, and a ``records_sent`` that the output had reached within the 16 ``ring_clk`` cycles before the capture. A run stops at the first error with a line that gives the cycle, the record, the beat and the expected value, followed by ``BENCH FAIL``. A missing case file or a line count that disagrees with the meta file fails the run, and so does a stretch of 12,000 cycles with no transfer on any stream, or the watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 53 25
+
+   * - Run
+     - Case
+     - What it does
+     - Covers
+   * - ``workload``
+     - workload
+     - Keeps both inputs full and ``rec_tready`` high. Prints ``FIGURE vector_interval``, the cycles from the last beat of the first resource's last record to the last beat of the last record, divided by meta line 5, and fails above 3.00.
+     - Throughput, R1, R16
+   * - ``basic``
+     - basic
+     - Sends the case with no gaps. Four interferers have amplitude 128, so rounding ties occur.
+     - Arithmetic, rounding ties, random serving precoders, R1
+   * - ``single``
+     - single
+     - One interferer with one subband, then eight interferers with four subbands.
+     - The 4-cycle PRB, R5
+   * - ``saturate``
+     - saturate
+     - Sends full-scale channels and residual values near both rails, which drive the accumulators into ``sat40`` and the exponent to 24.
+     - Saturation at every step, normalization
+   * - ``errors``
+     - errors
+     - Short and long packets on both streams, missing and surplus residual records and a slot with ``n`` = 0, with 20% gaps on both inputs and ``rec_tready`` high 75% of the time. Captures the status in mid-run and checks every counter at the end. Then raises ``test_mode`` and asserts both resets, which must act before the next edge of their clock.
+     - Framing by TLAST, pairing by tag, counters, reset bypass, R4, R11, R14
+   * - ``late``
+     - basic
+     - Holds each even-numbered residual record until the result before it has left, and releases each odd-numbered one up to 15 cycles after the record before it, so records arrive after their subband is due or while the engine reads the residual bank.
+     - Late residual record, bank priority, R5
+   * - ``missing``
+     - basic
+     - Withholds the residual record of the last subband of a resource and every record of the next resource. The results are ``NAME.rec.hex`` without those subbands, and ``subband_skipped`` grows by the number withheld. The last record of the case is always sent, because the engine waits on an empty queue.
+     - Skipped subbands, pairing by tag, R11
+   * - ``backpressure``
+     - backpressure
+     - Gaps of 30% on both inputs. After the first record, holds ``rec_tready`` low until both inputs stall with the 102-record queue full, and checks that a status captured then shows exactly the records sent. Then releases the output with random ready and 500-cycle stalls.
+     - Record queue, output hold, R14
+   * - ``ring``
+     - ring
+     - Shifts the second configuration while resources run, and releases the held packets so that one resource straddles the update. Updates and shifts at one edge, then updates again while the request is pending. The last resource must run with the second configuration and ``update_refused`` must be 1.
+     - Copy between resources, refusal, R2, R14, R16
+   * - ``core_reset``
+     - short
+     - Sends the case, then starts it again and stops both streams a few beats into their first packet. With ``rec_tready`` low and a record waiting, asserts ``rst_n`` alone. In reset it updates the ring, shifts one bit and updates again, which must be refused. After the reset the first update must be copied and the case must come out exact, with ``update_refused`` at 1.
+     - Core reset alone, R2, R3, R4, R11, R13
+   * - ``ring_reset``
+     - workload
+     - Holds the core in reset with a request pending and resets the ring. No record may leave until a new configuration, whose shift starts in the first ring cycle after the reset, is updated. Then resets the ring while an update is acknowledged and updates in the first cycle after it, which must clear ``enable`` and stop selection. After a new configuration it updates and resets the ring alone while resources run, with every ring input high during the reset, and captures the status in the first cycle after it, which must be 0.
+     - Ring reset alone, R2, R12, R15
+
+The testbench does not see when a late subband starts, when a packet buffer is freed or any latency inside the engine, and it leaves ``scan_en`` and ``scan_in`` at 0 and raises ``test_mode`` only at the end of ``errors``.

@@ -71,10 +71,20 @@ module ime_lane #(
     return rows;
   endfunction
 
+  function automatic logic [11:0][23:0] product_live();
+    logic [11:0][23:0] live;
+    for (int j = 0; j < 12; j++) begin
+      live[j] = 24'hfff << j;
+    end
+    return live;
+  endfunction
+
   // Each product carries 2^12 - 2^23 of sign correction, and the extra row of
   // the imaginary part carries -2^11. Both sums are folded into one row.
   localparam logic [23:0] CORRECTION_REAL = 24'(2 * ((1 << 12) + (1 << 23)));
   localparam logic [23:0] CORRECTION_IMAG = 24'(2 * ((1 << 12) + (1 << 23)) - (1 << 11));
+  localparam logic [24:0][23:0] LIVE_REAL = {CORRECTION_REAL, product_live(), product_live()};
+  localparam logic [25:0][23:0] LIVE_IMAG = {CORRECTION_IMAG, 24'hfff, product_live(), product_live()};
 
   function automatic logic [39:0] saturate(logic [40:0] total);
     if (total[40] == total[39]) begin
@@ -153,7 +163,8 @@ module ime_lane #(
 
   ime_csa_tree #(
     .ROWS  (25),
-    .WIDTH (24)
+    .WIDTH (24),
+    .LIVE  (LIVE_REAL)
   ) u_tree_real (
     .rows  (rows_real),
     .sum   (tree_sum_real),
@@ -162,7 +173,8 @@ module ime_lane #(
 
   ime_csa_tree #(
     .ROWS  (26),
-    .WIDTH (24)
+    .WIDTH (24),
+    .LIVE  (LIVE_IMAG)
   ) u_tree_imag (
     .rows  (rows_imag),
     .sum   (tree_sum_imag),

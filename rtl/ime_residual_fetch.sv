@@ -26,7 +26,6 @@ module ime_residual_fetch (
   logic [3:0] hold;
   logic loaded;
   logic reading;
-  logic settle;
   logic [2:0] word;
   logic [5:0] distance;
   logic examine;
@@ -34,9 +33,7 @@ module ime_residual_fetch (
   logic discard;
 
   // Compare the queue head with the next subband
-  // After a pop the head is examined again only a cycle later, so the queue
-  // need not update it at the popping edge.
-  assign examine = fetch_valid && residual_valid && !loaded && !reading && !preload_word_enable[4] && !settle && hold == 4'd0;
+  assign examine = fetch_valid && residual_valid && !loaded && !reading && !preload_word_enable[4] && hold == 4'd0;
   assign distance = residual_key - fetch_key;
   assign match = examine && distance == 6'd0;
   assign discard = examine && distance[5];
@@ -53,13 +50,11 @@ module ime_residual_fetch (
       hold <= '0;
       loaded <= 1'b0;
       reading <= 1'b0;
-      settle <= 1'b0;
       word <= '0;
       preload_word_enable <= '0;
       residual_discarded <= 1'b0;
       subband_skipped <= 1'b0;
     end else begin
-      settle <= discard;
       residual_discarded <= discard;
       subband_skipped <= fetch_skip;
       preload_word_enable <= residual_read_enable ? 5'(1 << word) : 5'd0;

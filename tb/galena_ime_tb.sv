@@ -148,6 +148,7 @@ module galena_ime_tb;
   bit late_first_go = 1'b0;
   bit forbid_records = 1'b0;
   bit wrap = 1'b0;
+  bit cim_omitted [CIM_DEPTH];
 
   // Stream state
   int ce_index = 0;
@@ -197,7 +198,7 @@ module galena_ime_tb;
   int unsigned sent_history [64];
   logic [31:0] random_state = 32'h2545_f491;
 
-  // Report helpers
+  // Reporting
   function automatic void note(string text);
     $display("[%10.3f us] %s", $realtime / 1000.0, text);
   endfunction
@@ -320,6 +321,7 @@ module galena_ime_tb;
     start = 0;
     for (int i = 0; i < cim_count; i++) begin
       if (i == start) begin
+        cim_omitted[cim_packet_count] = 1'b0;
         cim_packet_start[cim_packet_count] = i;
         cim_packet_count++;
       end
@@ -563,7 +565,7 @@ module galena_ime_tb;
         fail("ce_tready low in the first cycle after the core reset, expected the offered beat to be taken");
       if (cim_offered_first && !cim_tready_q)
         fail("cim_tready low in the first cycle after the core reset, expected the offered beat to be taken");
-      if (ce_offered_first || cim_offered_first) note("beats offered in the first cycle after the core reset were taken");
+      if (!failed && (ce_offered_first || cim_offered_first)) note("beats offered in the first cycle after the core reset were taken");
     end
 
     // Check results held while stalled
@@ -589,7 +591,7 @@ module galena_ime_tb;
       if (cim_beats[cim_index % cim_count][136]) begin
         cim_packet++;
         cim_at_packet_start = 1'b1;
-        cim_release_cycle = cycle + ((cim_packet % 2 == 1) ? longint'(next_random() % 150) : 0);
+        cim_release_cycle = cycle + ((cim_packet % 2 == 1) ? longint'(next_random() % 16) : 0);
       end else begin
         cim_at_packet_start = 1'b0;
       end
@@ -627,6 +629,11 @@ module galena_ime_tb;
     ce_offered_first = drive && since_rise == 4 && ce_tvalid;
 
     // Drive the residual stream
+    // Omitted packets are stepped over without a transfer.
+    while (cim_at_packet_start && cim_packet < cim_packet_count && cim_omitted[cim_packet]) begin
+      cim_packet++;
+      cim_index = (cim_packet < cim_packet_count) ? cim_packet_start[cim_packet] : cim_count;
+    end
     if (!drive) cim_idle();
     else if (!cim_tvalid || cim_transfer) begin
       if (cim_index < cim_limit && (wrap || cim_index < cim_count) && cim_release_ok() && (since_rise == 4 || !chance(cim_gap))) begin
@@ -808,7 +815,7 @@ module galena_ime_tb;
     note("both resets released");
   endtask
 
-  // Wait helpers
+  // Waiting
   task automatic check_progress(string what);
     if (cycle - last_progress > PROGRESS_LIMIT)
       fail($sformatf("no transfer for %0d cycles while %s: ce beat %0d of %0d, cim beat %0d of %0d, %0d records received",
@@ -911,6 +918,55 @@ module galena_ime_tb;
     if (interval > 3.0) fail($sformatf("vector interval %0.2f cycles, expected at most 3.00", interval));
   endtask
 
+  // Withhold residual records
+  // Pairing is by tag, so a missing record costs only its own subband. The
+  // last record of a multi-subband resource and every record of the next
+  // resource are withheld, and the final record of the case is always sent,
+  // because the engine waits on an empty queue.
+  function automatic void omit_record(int resource, int subband);
+    int record;
+    int found;
+
+    found = -1;
+    for (int r = 0; r < resource_records[0][resource]; r++) begin
+      record = resource_first[0][resource] + r;
+      if (int'(rec_main[record * RECORD_BEATS][8:7]) == subband) found = record;
+    end
+    for (int p = 0; p < cim_packet_count; p++)
+      if (int'(cim_beats[cim_packet_start[p]][133:130]) == resource_seq[resource]
+          && int'(cim_beats[cim_packet_start[p]][129:128]) == subband) cim_omitted[p] = 1'b1;
+    if (found < 0) begin
+      fail($sformatf("resource %0d has no record of subband %0d to withhold", resource, subband));
+      return;
+    end
+
+    for (int line = found * RECORD_BEATS; line < record_lines[0] - RECORD_BEATS; line++)
+      rec_main[line] = rec_main[line + RECORD_BEATS];
+    record_lines[0] -= RECORD_BEATS;
+    expected_status[31:24] += 1;
+    expected_status[63:48] -= 1;
+    assign_records(0);
+    note($sformatf("residual record of resource %0d subband %0d withheld", resource, subband));
+  endfunction
+
+  task automatic run_missing();
+    int partial;
+    int whole;
+
+    partial = -1;
+    for (int k = 0; k < resource_count - 2 && partial < 0; k++)
+      if (resource_records[0][k] >= 2) partial = k;
+    whole = partial + 1;
+    if (partial < 0 || resource_records[0][whole] == 0) begin
+      fail($sformatf("case %s has no resource pair to withhold records from", case_name));
+      return;
+    end
+    omit_record(partial, int'(rec_main[(resource_first[0][partial] + resource_records[0][partial] - 1) * RECORD_BEATS][8:7]));
+    for (int r = resource_records[0][whole] - 1; r >= 0; r--)
+      omit_record(whole, int'(rec_main[(resource_first[0][whole] + r) * RECORD_BEATS][8:7]));
+    run_plain(0, 100, 1'b0);
+  endtask
+
   task automatic run_late();
     ce_limit = ce_count;
     cim_limit = cim_count;
@@ -970,7 +1026,7 @@ module galena_ime_tb;
 
   task automatic run_ring();
     int hold;
-    real lead_ns;
+    real release_ns;
 
     if (!alt_present) begin
       fail($sformatf("case %s has one configuration, the ring test needs two", case_name));
@@ -989,13 +1045,13 @@ module galena_ime_tb;
     // Shift the second configuration while resources run
     // The held resources are released so that the first of them is complete
     // a little before the update edge and runs across it.
-    lead_ns = CONFIG_BITS * 10.0 - (resource_beats[hold] + 30) * period_ns;
+    release_ns = CONFIG_BITS * 10.0 - (resource_beats[hold] + 30) * period_ns;
     note($sformatf("shifting configuration 1 into the ring, resources from %0d held", hold));
     @(negedge ring_clk);
     fork
       ring_shift_config(1, 1'b0);
       begin
-        #(lead_ns);
+        #(release_ns);
         ce_limit = ce_count;
         note("held resources released");
       end
@@ -1177,6 +1233,7 @@ module galena_ime_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
         "late": case_name = "basic";
+        "missing": case_name = "basic";
         "core_reset": case_name = "short";
         "ring_reset": case_name = "workload";
         default: case_name = test_name;
@@ -1205,6 +1262,7 @@ module galena_ime_tb;
         check_test_mode_reset();
       end
       "late": run_late();
+      "missing": run_missing();
       "backpressure": run_backpressure();
       "ring": run_ring();
       "core_reset": run_core_reset();
