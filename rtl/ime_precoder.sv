@@ -99,6 +99,8 @@ module ime_precoder #(
   end
 
   // Step through the later hypotheses of a PRB, one every E cycles
+  logic first_next;
+  logic step_next;
   logic first_slot;
   logic serving_slot;
   logic step_slot;
@@ -109,13 +111,48 @@ module ime_precoder #(
   logic [2:0] stepper_remaining;
   logic [3:0] stepper_hypothesis;
   logic [1:0] stepper_wait;
+  logic stepper_half_next;
+  logic stepper_bank_next;
+  logic stepper_first_prb_next;
+  logic stepper_last_prb_next;
+  logic [2:0] stepper_remaining_next;
+  logic [3:0] stepper_hypothesis_next;
+  logic [1:0] stepper_wait_next;
 
-  assign first_slot = capture_valid && capture_port == 2'd3;
-  assign step_slot = stepper_remaining != 3'd0 && stepper_wait == 2'd0;
+  assign first_next = read_enable && read_port == 2'd3;
+
+  always_comb begin
+    stepper_half_next = stepper_half;
+    stepper_bank_next = stepper_bank;
+    stepper_first_prb_next = stepper_first_prb;
+    stepper_last_prb_next = stepper_last_prb;
+    stepper_remaining_next = stepper_remaining;
+    stepper_hypothesis_next = stepper_hypothesis;
+    stepper_wait_next = stepper_wait;
+    if (first_slot) begin
+      stepper_half_next = capture_half;
+      stepper_bank_next = capture_bank;
+      stepper_first_prb_next = capture_first_prb;
+      stepper_last_prb_next = capture_last_prb;
+      stepper_remaining_next = 3'(capture_interferers - 4'd1);
+      stepper_hypothesis_next = 4'd2;
+      stepper_wait_next = 2'(E - 1);
+    end else if (step_slot) begin
+      stepper_remaining_next = stepper_remaining - 3'd1;
+      stepper_hypothesis_next = stepper_hypothesis + 4'd1;
+      stepper_wait_next = 2'(E - 1);
+    end else if (stepper_wait != 2'd0) begin
+      stepper_wait_next = stepper_wait - 2'd1;
+    end
+  end
+
+  assign step_next = stepper_remaining_next != 3'd0 && stepper_wait_next == 2'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      first_slot <= 1'b0;
       serving_slot <= 1'b0;
+      step_slot <= 1'b0;
       stepper_half <= 1'b0;
       stepper_bank <= 1'b0;
       stepper_first_prb <= 1'b0;
@@ -124,50 +161,68 @@ module ime_precoder #(
       stepper_hypothesis <= '0;
       stepper_wait <= '0;
     end else begin
+      first_slot <= first_next;
       serving_slot <= first_slot;
-      if (first_slot) begin
-        stepper_half <= capture_half;
-        stepper_bank <= capture_bank;
-        stepper_first_prb <= capture_first_prb;
-        stepper_last_prb <= capture_last_prb;
-        stepper_remaining <= 3'(capture_interferers - 4'd1);
-        stepper_hypothesis <= 4'd2;
-        stepper_wait <= 2'(E - 1);
-      end else if (step_slot) begin
-        stepper_remaining <= stepper_remaining - 3'd1;
-        stepper_hypothesis <= stepper_hypothesis + 4'd1;
-        stepper_wait <= 2'(E - 1);
-      end else if (stepper_wait != 2'd0) begin
-        stepper_wait <= stepper_wait - 2'd1;
-      end
+      step_slot <= step_next;
+      stepper_half <= stepper_half_next;
+      stepper_bank <= stepper_bank_next;
+      stepper_first_prb <= stepper_first_prb_next;
+      stepper_last_prb <= stepper_last_prb_next;
+      stepper_remaining <= stepper_remaining_next;
+      stepper_hypothesis <= stepper_hypothesis_next;
+      stepper_wait <= stepper_wait_next;
     end
   end
 
-  // Look up the hypothesis of the slot
+  // Look up the hypothesis of the next slot
+  // The lookup is registered a cycle ahead, so that the co-phasing adders
+  // start from flops and not from the configuration bank's select.
+  logic next_half;
+  logic next_first;
+  logic next_last;
+
+  always_comb begin
+    if (first_next) begin
+      next_half = read_half;
+      hypothesis_bank = read_bank;
+      hypothesis_index = 4'd1;
+      next_first = read_first_prb;
+      next_last = read_last_prb && read_interferers == 4'd1;
+    end else if (first_slot) begin
+      next_half = capture_half;
+      hypothesis_bank = capture_bank;
+      hypothesis_index = 4'd0;
+      next_first = capture_first_prb;
+      next_last = capture_last_prb;
+    end else begin
+      next_half = stepper_half_next;
+      hypothesis_bank = stepper_bank_next;
+      hypothesis_index = stepper_hypothesis_next;
+      next_first = 1'b0;
+      next_last = stepper_last_prb_next && stepper_remaining_next == 3'd1;
+    end
+  end
+
   logic slot_half;
   logic slot_first;
   logic slot_last;
+  logic [7:0] slot_phases;
+  logic [7:0] slot_amplitude;
   logic [3:0][127:0] slot_words;
 
-  always_comb begin
-    if (first_slot) begin
-      slot_half = capture_half;
-      hypothesis_bank = capture_bank;
-      hypothesis_index = 4'd1;
-      slot_first = capture_first_prb;
-      slot_last = capture_last_prb && capture_interferers == 4'd1;
-    end else if (serving_slot) begin
-      slot_half = stepper_half;
-      hypothesis_bank = stepper_bank;
-      hypothesis_index = 4'd0;
-      slot_first = stepper_first_prb;
-      slot_last = stepper_last_prb;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_half <= 1'b0;
+      slot_first <= 1'b0;
+      slot_last <= 1'b0;
+      slot_phases <= '0;
+      slot_amplitude <= '0;
     end else begin
-      slot_half = stepper_half;
-      hypothesis_bank = stepper_bank;
-      hypothesis_index = stepper_hypothesis;
-      slot_first = 1'b0;
-      slot_last = stepper_last_prb && stepper_remaining == 3'd1;
+      slot_half <= next_half;
+      slot_first <= next_first;
+      slot_last <= next_last;
+      slot_phases <= hypothesis_phases;
+      slot_amplitude <= hypothesis_amplitude;
     end
   end
 
@@ -194,7 +249,7 @@ module ime_precoder #(
         logic [18:0] term_imag;
         logic negate_real;
         logic negate_imag;
-        phase = hypothesis_phases[2*port +: 2];
+        phase = slot_phases[2*port +: 2];
         part_real = slot_words[port][32*antenna +: 16];
         part_imag = slot_words[port][32*antenna+16 +: 16];
         term_real = phase[0] ? {{3{part_imag[15]}}, part_imag} : {{3{part_real[15]}}, part_real};
@@ -234,7 +289,7 @@ module ime_precoder #(
     end else begin
       sum_first <= slot_first;
       sum_last <= slot_last;
-      sum_amplitude <= hypothesis_amplitude;
+      sum_amplitude <= slot_amplitude;
       cophase_real <= cophase_real_next;
       cophase_imag <= cophase_imag_next;
     end
