@@ -36,6 +36,25 @@ module ime_precoder #(
     return scaled[25:14] + 12'(round_up);
   endfunction
 
+  // Rotate one antenna's part by j to the power of the phase
+  function automatic logic [37:0] rotate(logic [127:0] word, int antenna, logic [1:0] phase);
+    logic [15:0] part_real;
+    logic [15:0] part_imag;
+    logic [18:0] term_real;
+    logic [18:0] term_imag;
+    logic negate_real;
+    logic negate_imag;
+    part_real = word[32*antenna +: 16];
+    part_imag = word[32*antenna+16 +: 16];
+    term_real = phase[0] ? {{3{part_imag[15]}}, part_imag} : {{3{part_real[15]}}, part_real};
+    term_imag = phase[0] ? {{3{part_real[15]}}, part_real} : {{3{part_imag[15]}}, part_imag};
+    negate_real = phase[0] ^ phase[1];
+    negate_imag = phase[1];
+    term_real = (negate_real ? ~term_real : term_real) + 19'(negate_real);
+    term_imag = (negate_imag ? ~term_imag : term_imag) + 19'(negate_imag);
+    return {term_imag, term_real};
+  endfunction
+
   // Follow each read to its data
   logic capture_valid;
   logic [1:0] capture_port;
@@ -181,8 +200,14 @@ module ime_precoder #(
   logic next_first;
   logic next_last;
 
+  // Hypothesis 1 is looked up at the read of port 2, because its sum is
+  // split over the cycles in which ports 2 and 3 leave the SRAM.
+  logic early_next;
+
+  assign early_next = read_enable && read_port == 2'd2;
+
   always_comb begin
-    if (first_next) begin
+    if (early_next) begin
       next_half = read_half;
       hypothesis_bank = read_bank;
       hypothesis_index = 4'd1;
@@ -208,7 +233,6 @@ module ime_precoder #(
   logic slot_last;
   logic [7:0] slot_phases;
   logic [7:0] slot_amplitude;
-  logic [3:0][127:0] slot_words;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -226,12 +250,72 @@ module ime_precoder #(
     end
   end
 
-  // The first hypothesis takes port 3 straight from the SRAM, one cycle
-  // before the PRB register holds it.
-  assign slot_words[0] = prb_word[slot_half][0];
-  assign slot_words[1] = prb_word[slot_half][1];
-  assign slot_words[2] = prb_word[slot_half][2];
-  assign slot_words[3] = first_slot ? read_word : prb_word[slot_half][3];
+  // Hold the first hypothesis of the PRB being read
+  logic partial_slot;
+  logic first_half;
+  logic first_first;
+  logic first_last;
+  logic [7:0] first_phases;
+  logic [7:0] first_amplitude;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      partial_slot <= 1'b0;
+      first_half <= 1'b0;
+      first_first <= 1'b0;
+      first_last <= 1'b0;
+      first_phases <= '0;
+      first_amplitude <= '0;
+    end else begin
+      partial_slot <= early_next;
+      if (early_next) begin
+        first_half <= next_half;
+        first_first <= next_first;
+        first_last <= next_last;
+        first_phases <= hypothesis_phases;
+        first_amplitude <= hypothesis_amplitude;
+      end
+    end
+  end
+
+  // Sum ports 0 to 2 while port 2 leaves the SRAM
+  // The first hypothesis takes ports 2 and 3 straight from the SRAM, a cycle
+  // before the PRB register holds each, so its sum is split over two cycles.
+  logic partial_clk;
+  logic [3:0][18:0] partial_real;
+  logic [3:0][18:0] partial_imag;
+  logic [3:0][18:0] partial_real_next;
+  logic [3:0][18:0] partial_imag_next;
+
+  always_comb begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      logic [37:0] term0;
+      logic [37:0] term1;
+      logic [37:0] term2;
+      term0 = rotate(prb_word[first_half][0], antenna, first_phases[1:0]);
+      term1 = rotate(prb_word[first_half][1], antenna, first_phases[3:2]);
+      term2 = rotate(read_word, antenna, first_phases[5:4]);
+      partial_real_next[antenna] = term0[18:0] + term1[18:0] + term2[18:0];
+      partial_imag_next[antenna] = term0[37:19] + term1[37:19] + term2[37:19];
+    end
+  end
+
+  galena_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (reset | partial_slot),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    if (reset) begin
+      partial_real <= '0;
+      partial_imag <= '0;
+    end else begin
+      partial_real <= partial_real_next;
+      partial_imag <= partial_imag_next;
+    end
+  end
 
   // Form the co-phasing sums
   logic [3:0][18:0] cophase_real_next;
@@ -239,25 +323,20 @@ module ime_precoder #(
 
   always_comb begin
     for (int antenna = 0; antenna < 4; antenna++) begin
-      cophase_real_next[antenna] = '0;
-      cophase_imag_next[antenna] = '0;
-      for (int port = 0; port < 4; port++) begin
-        logic [1:0] phase;
-        logic [15:0] part_real;
-        logic [15:0] part_imag;
-        logic [18:0] term_real;
-        logic [18:0] term_imag;
-        logic negate_real;
-        logic negate_imag;
-        phase = slot_phases[2*port +: 2];
-        part_real = slot_words[port][32*antenna +: 16];
-        part_imag = slot_words[port][32*antenna+16 +: 16];
-        term_real = phase[0] ? {{3{part_imag[15]}}, part_imag} : {{3{part_real[15]}}, part_real};
-        term_imag = phase[0] ? {{3{part_real[15]}}, part_real} : {{3{part_imag[15]}}, part_imag};
-        negate_real = phase[0] ^ phase[1];
-        negate_imag = phase[1];
-        cophase_real_next[antenna] += (negate_real ? ~term_real : term_real) + 19'(negate_real);
-        cophase_imag_next[antenna] += (negate_imag ? ~term_imag : term_imag) + 19'(negate_imag);
+      logic [37:0] last_term;
+      last_term = rotate(read_word, antenna, first_phases[7:6]);
+      if (first_slot) begin
+        cophase_real_next[antenna] = partial_real[antenna] + last_term[18:0];
+        cophase_imag_next[antenna] = partial_imag[antenna] + last_term[37:19];
+      end else begin
+        cophase_real_next[antenna] = '0;
+        cophase_imag_next[antenna] = '0;
+        for (int port = 0; port < 4; port++) begin
+          logic [37:0] term;
+          term = rotate(prb_word[slot_half][port], antenna, slot_phases[2*port +: 2]);
+          cophase_real_next[antenna] += term[18:0];
+          cophase_imag_next[antenna] += term[37:19];
+        end
       end
     end
   end
@@ -287,9 +366,9 @@ module ime_precoder #(
       cophase_real <= '0;
       cophase_imag <= '0;
     end else begin
-      sum_first <= slot_first;
-      sum_last <= slot_last;
-      sum_amplitude <= slot_amplitude;
+      sum_first <= first_slot ? first_first : slot_first;
+      sum_last <= first_slot ? first_last : slot_last;
+      sum_amplitude <= first_slot ? first_amplitude : slot_amplitude;
       cophase_real <= cophase_real_next;
       cophase_imag <= cophase_imag_next;
     end
