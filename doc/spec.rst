@@ -104,7 +104,7 @@ Edge 0 is the clock edge at which a port-channel SRAM samples the address of a P
      - The four port words are addressed, one a cycle.
    * - 1 to 4
      - Capture
-     - Each word is registered into the PRB register one cycle after its read. At edge 4 the co-phasing sum of hypothesis 1 is registered too, with the last word taken straight from the SRAM output.
+     - Each word is registered into the PRB register one cycle after its read. At edge 4 the co-phasing sum of hypothesis 1 is registered too, with the last word taken straight from the SRAM output. Its sum is split in two: ports 0 to 2 are added at edge 3, while port 2 leaves the SRAM, and port 3 is added at edge 4.
    * - 5
      - P
      - Amplitude multiply, with the rounding folded into its final adder, into the vector register.
@@ -118,7 +118,7 @@ Edge 0 is the clock edge at which a port-channel SRAM samples the address of a P
      - A
      - ``sat40`` of the sum, then the hold and preload select, into the accumulator.
 
-The PRB register is double-buffered, so the next PRB's words are read while the current PRB's later hypotheses are formed. Each lane latches the vector parts that its entries need at edge 6, so the vector register is free for the next vector at once. The entry at position ``q`` of a lane is updated at edge ``8 + q``.
+The next PRB's words are read while the current PRB's later hypotheses are formed. At three and four lanes the last hypothesis of a PRB reads the PRB register in the cycle before the next PRB's first word is captured, so one register serves. At five lanes that read comes a cycle later, and the register is double-buffered. Each lane latches the vector parts that its entries need at edge 6, so the vector register is free for the next vector at once. The entry at position ``q`` of a lane is updated at edge ``8 + q``.
 
 Latency
 ~~~~~~~

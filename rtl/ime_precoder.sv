@@ -90,30 +90,39 @@ module ime_precoder #(
 
   assign read_word = ce_read_data[capture_buffer];
 
-  // Capture the port words into the PRB register halves
+  // Capture the port words into the PRB register
+  // At three and four lanes the last hypothesis of a PRB reads the register
+  // in the cycle before the next PRB's first word is captured, so one copy
+  // serves. Five lanes read one cycle later and need two halves.
+  localparam int HALVES = E < 3 ? 2 : 1;
+
   logic [1:0][3:0][127:0] prb_word;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
-    for (genvar port = 0; port < 4; port++) begin : g_port
-      logic word_clk;
-      logic [127:0] word;
+    if (half < HALVES) begin : g_store
+      for (genvar port = 0; port < 4; port++) begin : g_port
+        logic word_clk;
+        logic [127:0] word;
 
-      galena_clock_gate u_word_gate (
-        .clk         (clk),
-        .enable      (reset | (capture_valid && capture_half == half && capture_port == port)),
-        .test_enable (scan_en),
-        .gated_clk   (word_clk)
-      );
+        galena_clock_gate u_word_gate (
+          .clk         (clk),
+          .enable      (reset | (capture_valid && (HALVES == 1 || capture_half == half) && capture_port == port)),
+          .test_enable (scan_en),
+          .gated_clk   (word_clk)
+        );
 
-      always_ff @(posedge word_clk) begin
-        if (reset) begin
-          word <= '0;
-        end else begin
-          word <= read_word;
+        always_ff @(posedge word_clk) begin
+          if (reset) begin
+            word <= '0;
+          end else begin
+            word <= read_word;
+          end
         end
-      end
 
-      assign prb_word[half][port] = word;
+        assign prb_word[half][port] = word;
+      end
+    end else begin : g_shared
+      assign prb_word[half] = prb_word[0];
     end
   end
 
