@@ -104,7 +104,7 @@ Edge 0 is the clock edge at which a port-channel SRAM samples the address of a P
      - The four port words are addressed, one a cycle.
    * - 1 to 4
      - Capture
-     - Each word is registered into the PRB register one cycle after its read. At edge 4 the co-phasing sum of hypothesis 1 is registered too, with the last word taken straight from the SRAM output. Its sum is split in two: ports 0 to 2 are added at edge 3, while port 2 leaves the SRAM, and port 3 is added at edge 4.
+     - Each word is registered into the PRB register one cycle after its read. At edge 4 the co-phasing sum of hypothesis 1 is registered too, with the last word taken straight from the SRAM output. Its sum is split over the cycles in which ports 1 to 3 leave the SRAM: ports 0 and 1 are added at edge 2, port 2 at edge 3 and port 3 at edge 4, so each SRAM output feeds one rotation and one two-input adder.
    * - 5
      - P
      - Amplitude multiply, with the rounding folded into its final adder, into the vector register.

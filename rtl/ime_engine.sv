@@ -57,6 +57,9 @@ module ime_engine #(
   logic [3:0] hypothesis_index;
   logic [7:0] hypothesis_phases;
   logic [7:0] hypothesis_amplitude;
+  logic first_bank;
+  logic [7:0] first_phases;
+  logic [7:0] first_amplitude;
   logic writeback_busy;
   logic header_capture;
   logic [3:0] header_sequence;
@@ -94,6 +97,9 @@ module ime_engine #(
     .hypothesis_index     (hypothesis_index),
     .hypothesis_phases    (hypothesis_phases),
     .hypothesis_amplitude (hypothesis_amplitude),
+    .first_bank           (first_bank),
+    .first_phases         (first_phases),
+    .first_amplitude      (first_amplitude),
     .writeback_busy       (writeback_busy),
     .record_sent          (record_sent),
     .header_capture       (header_capture),
@@ -150,6 +156,9 @@ module ime_engine #(
     .hypothesis_index     (hypothesis_index),
     .hypothesis_phases    (hypothesis_phases),
     .hypothesis_amplitude (hypothesis_amplitude),
+    .first_bank             (first_bank),
+    .first_phases_lookup    (first_phases),
+    .first_amplitude_lookup (first_amplitude),
     .vector_real          (vector_real),
     .vector_imag          (vector_imag),
     .vector_interferer    (vector_interferer),

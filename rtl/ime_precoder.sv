@@ -19,6 +19,9 @@ module ime_precoder #(
   output logic [3:0]        hypothesis_index,
   input  logic [7:0]        hypothesis_phases,
   input  logic [7:0]        hypothesis_amplitude,
+  output logic              first_bank,
+  input  logic [7:0]        first_phases_lookup,
+  input  logic [7:0]        first_amplitude_lookup,
   output logic [3:0][11:0]  vector_real,
   output logic [3:0][11:0]  vector_imag,
   output logic              vector_interferer,
@@ -209,20 +212,8 @@ module ime_precoder #(
   logic next_first;
   logic next_last;
 
-  // Hypothesis 1 is looked up at the read of port 2, because its sum is
-  // split over the cycles in which ports 2 and 3 leave the SRAM.
-  logic early_next;
-
-  assign early_next = read_enable && read_port == 2'd2;
-
   always_comb begin
-    if (early_next) begin
-      next_half = read_half;
-      hypothesis_bank = read_bank;
-      hypothesis_index = 4'd1;
-      next_first = read_first_prb;
-      next_last = read_last_prb && read_interferers == 4'd1;
-    end else if (first_slot) begin
+    if (first_slot) begin
       next_half = capture_half;
       hypothesis_bank = capture_bank;
       hypothesis_index = 4'd0;
@@ -259,7 +250,13 @@ module ime_precoder #(
     end
   end
 
-  // Hold the first hypothesis of the PRB being read
+  // Look up hypothesis 1 at the read of port 1
+  // Its sum is split over the three cycles in which ports 1 to 3 leave the
+  // SRAM, so each SRAM output feeds one rotation and one two-input adder.
+  // Hypothesis 1 has its own lookup port, because at five lanes the shared
+  // one is busy in that cycle.
+  logic early_next;
+  logic pair_slot;
   logic partial_slot;
   logic first_half;
   logic first_first;
@@ -267,8 +264,12 @@ module ime_precoder #(
   logic [7:0] first_phases;
   logic [7:0] first_amplitude;
 
+  assign early_next = read_enable && read_port == 2'd1;
+  assign first_bank = read_bank;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      pair_slot <= 1'b0;
       partial_slot <= 1'b0;
       first_half <= 1'b0;
       first_first <= 1'b0;
@@ -276,20 +277,54 @@ module ime_precoder #(
       first_phases <= '0;
       first_amplitude <= '0;
     end else begin
-      partial_slot <= early_next;
+      pair_slot <= early_next;
+      partial_slot <= pair_slot;
       if (early_next) begin
-        first_half <= next_half;
-        first_first <= next_first;
-        first_last <= next_last;
-        first_phases <= hypothesis_phases;
-        first_amplitude <= hypothesis_amplitude;
+        first_half <= read_half;
+        first_first <= read_first_prb;
+        first_last <= read_last_prb && read_interferers == 4'd1;
+        first_phases <= first_phases_lookup;
+        first_amplitude <= first_amplitude_lookup;
       end
     end
   end
 
-  // Sum ports 0 to 2 while port 2 leaves the SRAM
-  // The first hypothesis takes ports 2 and 3 straight from the SRAM, a cycle
-  // before the PRB register holds each, so its sum is split over two cycles.
+  // Add ports 0 and 1 while port 1 leaves the SRAM
+  logic pair_clk;
+  logic [3:0][18:0] pair_real;
+  logic [3:0][18:0] pair_imag;
+  logic [3:0][18:0] pair_real_next;
+  logic [3:0][18:0] pair_imag_next;
+
+  always_comb begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      logic [37:0] term0;
+      logic [37:0] term1;
+      term0 = rotate(prb_word[first_half][0], antenna, first_phases[1:0]);
+      term1 = rotate(read_word, antenna, first_phases[3:2]);
+      pair_real_next[antenna] = term0[18:0] + term1[18:0];
+      pair_imag_next[antenna] = term0[37:19] + term1[37:19];
+    end
+  end
+
+  galena_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (reset | pair_slot),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (reset) begin
+      pair_real <= '0;
+      pair_imag <= '0;
+    end else begin
+      pair_real <= pair_real_next;
+      pair_imag <= pair_imag_next;
+    end
+  end
+
+  // Add port 2 while it leaves the SRAM
   logic partial_clk;
   logic [3:0][18:0] partial_real;
   logic [3:0][18:0] partial_imag;
@@ -298,14 +333,10 @@ module ime_precoder #(
 
   always_comb begin
     for (int antenna = 0; antenna < 4; antenna++) begin
-      logic [37:0] term0;
-      logic [37:0] term1;
       logic [37:0] term2;
-      term0 = rotate(prb_word[first_half][0], antenna, first_phases[1:0]);
-      term1 = rotate(prb_word[first_half][1], antenna, first_phases[3:2]);
       term2 = rotate(read_word, antenna, first_phases[5:4]);
-      partial_real_next[antenna] = term0[18:0] + term1[18:0] + term2[18:0];
-      partial_imag_next[antenna] = term0[37:19] + term1[37:19] + term2[37:19];
+      partial_real_next[antenna] = pair_real[antenna] + term2[18:0];
+      partial_imag_next[antenna] = pair_imag[antenna] + term2[37:19];
     end
   end
 

@@ -30,6 +30,9 @@ module ime_sequencer #(
   input  logic [3:0]        hypothesis_index,
   output logic [7:0]        hypothesis_phases,
   output logic [7:0]        hypothesis_amplitude,
+  input  logic              first_bank,
+  output logic [7:0]        first_phases,
+  output logic [7:0]        first_amplitude,
   input  logic              writeback_busy,
   input  logic              record_sent,
   output logic              header_capture,
@@ -128,6 +131,7 @@ module ime_sequencer #(
   end
 
   assign {hypothesis_amplitude, hypothesis_phases} = bank_hypotheses[hypothesis_bank][hypothesis_index];
+  assign {first_amplitude, first_phases} = bank_hypotheses[first_bank][1];
 
   // Admit the fetched subband at a PRB boundary
   logic run_clk;
