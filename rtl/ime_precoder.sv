@@ -40,6 +40,9 @@ module ime_precoder #(
   endfunction
 
   // Rotate one antenna's part by j to the power of the phase
+  // A negated part is returned inverted. The ones that complete the
+  // negations are added once per sum, so no incrementer sits
+  // behind an SRAM output.
   function automatic logic [37:0] rotate(logic [127:0] word, int antenna, logic [1:0] phase);
     logic [15:0] part_real;
     logic [15:0] part_imag;
@@ -53,9 +56,22 @@ module ime_precoder #(
     term_imag = phase[0] ? {{3{part_real[15]}}, part_real} : {{3{part_imag[15]}}, part_imag};
     negate_real = phase[0] ^ phase[1];
     negate_imag = phase[1];
-    term_real = (negate_real ? ~term_real : term_real) + 19'(negate_real);
-    term_imag = (negate_imag ? ~term_imag : term_imag) + 19'(negate_imag);
+    term_real = negate_real ? ~term_real : term_real;
+    term_imag = negate_imag ? ~term_imag : term_imag;
     return {term_imag, term_real};
+  endfunction
+
+  // Count the negated parts of a hypothesis
+  function automatic logic [5:0] negations(logic [7:0] phases);
+    logic [2:0] count_real;
+    logic [2:0] count_imag;
+    count_real = '0;
+    count_imag = '0;
+    for (int port = 0; port < 4; port++) begin
+      count_real += 3'(phases[2*port] ^ phases[2*port+1]);
+      count_imag += 3'(phases[2*port+1]);
+    end
+    return {count_imag, count_real};
   endfunction
 
   // Follow each read to its data
@@ -233,6 +249,7 @@ module ime_precoder #(
   logic slot_last;
   logic [7:0] slot_phases;
   logic [7:0] slot_amplitude;
+  logic [5:0] slot_negations;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -241,12 +258,14 @@ module ime_precoder #(
       slot_last <= 1'b0;
       slot_phases <= '0;
       slot_amplitude <= '0;
+      slot_negations <= '0;
     end else begin
       slot_half <= next_half;
       slot_first <= next_first;
       slot_last <= next_last;
       slot_phases <= hypothesis_phases;
       slot_amplitude <= hypothesis_amplitude;
+      slot_negations <= negations(hypothesis_phases);
     end
   end
 
@@ -263,6 +282,7 @@ module ime_precoder #(
   logic first_last;
   logic [7:0] first_phases;
   logic [7:0] first_amplitude;
+  logic [5:0] first_negations;
 
   assign early_next = read_enable && read_port == 2'd1;
   assign first_bank = read_bank;
@@ -276,6 +296,7 @@ module ime_precoder #(
       first_last <= 1'b0;
       first_phases <= '0;
       first_amplitude <= '0;
+      first_negations <= '0;
     end else begin
       pair_slot <= early_next;
       partial_slot <= pair_slot;
@@ -285,6 +306,7 @@ module ime_precoder #(
         first_last <= read_last_prb && read_interferers == 4'd1;
         first_phases <= first_phases_lookup;
         first_amplitude <= first_amplitude_lookup;
+        first_negations <= negations(first_phases_lookup);
       end
     end
   end
@@ -302,8 +324,8 @@ module ime_precoder #(
       logic [37:0] term1;
       term0 = rotate(prb_word[first_half][0], antenna, first_phases[1:0]);
       term1 = rotate(read_word, antenna, first_phases[3:2]);
-      pair_real_next[antenna] = term0[18:0] + term1[18:0];
-      pair_imag_next[antenna] = term0[37:19] + term1[37:19];
+      pair_real_next[antenna] = term0[18:0] + term1[18:0] + 19'(first_negations[2:0]);
+      pair_imag_next[antenna] = term0[37:19] + term1[37:19] + 19'(first_negations[5:3]);
     end
   end
 
@@ -369,8 +391,8 @@ module ime_precoder #(
         cophase_real_next[antenna] = partial_real[antenna] + last_term[18:0];
         cophase_imag_next[antenna] = partial_imag[antenna] + last_term[37:19];
       end else begin
-        cophase_real_next[antenna] = '0;
-        cophase_imag_next[antenna] = '0;
+        cophase_real_next[antenna] = 19'(slot_negations[2:0]);
+        cophase_imag_next[antenna] = 19'(slot_negations[5:3]);
         for (int port = 0; port < 4; port++) begin
           logic [37:0] term;
           term = rotate(prb_word[slot_half][port], antenna, slot_phases[2*port +: 2]);
