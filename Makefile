@@ -1,0 +1,157 @@
+# Galena-IME
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+MAKEFLAGS += --no-builtin-rules
+
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+
+# ---------------------------------------------------------------------------
+# Physical flow through placement
+# ---------------------------------------------------------------------------
+
+FLOW_WORK := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/galena_ime/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+
+# Every run is pinned to eight threads
+FLOW_THREADS := 8
+
+# The platform sets DONT_USE_CELLS itself, so it goes on the command line.
+# DFFHQx4 has no scan twin. SDF* is barred in synthesis only, so that repair can size the scan flops after the swap.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF*
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+FLOW_SETTINGS := flow/config.mk constraints/flow.sdc constraints/common.sdc
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SETTINGS)
+FLOORPLAN_INPUTS := $(FLOW_SETTINGS) flow/floorplan.tcl flow/footprint.tcl flow/scan_swap.tcl flow/pdn.tcl flow/reserved_tracks.tcl
+GLOBAL_PLACE_INPUTS := $(FLOW_SETTINGS) flow/global_connect.tcl
+PLACE_INPUTS := $(FLOW_SETTINGS) flow/global_connect.tcl
+
+# Rerun a stage only when the content of its inputs changed.
+# Its key hashes the key of the stage before, every input file and the command line.
+# $(1) stage, $(2) stage before, $(3) input files, $(4) result, $(5) command
+define run_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@key=$$( { cat $(FLOW_STAMPS)/$(2).key 2>/dev/null || true; sha256sum $(3); echo '$(subst ','\'',$(5))'; } | sha256sum | cut -c1-16 ); \
+	if [ -f $(4) ] && [ "$$key" = "$$(cat $(FLOW_STAMPS)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): up to date ($$key)"; \
+	else \
+	  echo "$(1): running ($$key)"; \
+	  rm -f $(FLOW_STAMPS)/$(1).key $(foreach later,$(STAGES_AFTER_$(1)),$(FLOW_STAMPS)/$(later).key); \
+	  start=$$(date +%s); \
+	  $(5); \
+	  echo "$$key" > $(FLOW_STAMPS)/$(1).key; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+STAGES_AFTER_synth := floorplan global-place place
+STAGES_AFTER_floorplan := global-place place
+STAGES_AFTER_global-place := place
+
+.PHONY: synth floorplan global-place place
+synth:
+	$(call run_stage,synth,,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-floorplan)
+
+global-place: floorplan
+	$(call run_stage,global-place,floorplan,$(GLOBAL_PLACE_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global-place
+	$(call run_stage,place,global-place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# ---------------------------------------------------------------------------
+# Checks of the placed design
+# ---------------------------------------------------------------------------
+
+CHECK_WORK := $(FLOW_WORK)/check
+PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: check-floorplan check-flow check-floorplan-fault
+check-floorplan:
+	@mkdir -p $(CHECK_WORK)
+	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_WORK)/floorplan.log
+
+check-flow:
+	@mkdir -p $(CHECK_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+	  PLACED_DB=$(CURDIR)/$(PLACED_DB)
+
+# The floorplan check must fail on a copy with ce_tvalid moved to the east edge
+check-floorplan-fault:
+	@mkdir -p $(CHECK_WORK)
+	PLACED_DB=$(PLACED_DB) BAD_DB=$(CHECK_WORK)/misplaced_pin.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/misplace_pin.tcl
+	@if PLACED_DB=$(CHECK_WORK)/misplaced_pin.odb FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECK_WORK)/misplaced_pin.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a database with a misplaced pin"; exit 1; fi
+	@grep "^FAIL pins:" $(CHECK_WORK)/misplaced_pin.log
+	@grep -q "^FAIL pins: .*ce_tvalid on the east edge" $(CHECK_WORK)/misplaced_pin.log
+	@echo "check-floorplan-fault: the check failed on the misplaced pin, as it must"
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: flow-ci
+flow-ci: global-place
+	$(MAKE) --no-print-directory check-flow PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+include checks.mk
+
+# ---------------------------------------------------------------------------
+# Verification and sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/galena_ime.toml
+SIGNOFF_THREADS := 6
+GLOBAL_PLACED_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: model-test cases-check test early ci
+
+model-test:
+	$(PYTHON_EXE) model/test_model.py
+
+# The committed cases must be exactly what the generator writes
+cases-check:
+	$(PYTHON_EXE) model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+test: model-test cases-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-test -j $(SIGNOFF_THREADS)
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_DB) --out build/signoff-early -j 4
+
+# Run the function checks beside the flow, then hold the placed design to its targets
+ci:
+	@mkdir -p build
+	@echo "ci: function checks start in the background, log in build/ci-test.log"
+	@$(MAKE) --no-print-directory test > build/ci-test.log 2>&1 & test_pid=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory flow-ci || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory early || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan-fault PLACED_DB=$(GLOBAL_PLACED_DB) || status=1; \
+	  $(MAKE) --no-print-directory reset-sim || status=1; \
+	  $(MAKE) --no-print-directory reset-sim-fault || status=1; \
+	  $(MAKE) --no-print-directory slvt-share SLVT_DB=$(GLOBAL_PLACED_DB) || status=1; \
+	  $(MAKE) --no-print-directory slvt-share-fault SLVT_DB=$(GLOBAL_PLACED_DB) || status=1; \
+	  $(MAKE) --no-print-directory loop-slack LOOP_DB=$(GLOBAL_PLACED_DB) || status=1; \
+	  $(MAKE) --no-print-directory loop-slack-fault LOOP_DB=$(GLOBAL_PLACED_DB) || status=1; \
+	fi; \
+	if ! wait $$test_pid; then status=1; fi; \
+	echo "ci: function checks"; tail -12 build/ci-test.log; \
+	if [ $$status -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi; \
+	exit $$status

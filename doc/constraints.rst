@@ -1,0 +1,95 @@
+Galena-IME constraints
+======================
+
+The timing constraints of ``galena_ime`` live in ``constraints/``. Times are in ps and capacitances in fF, the units of the ASAP7 Liberty files. Each mode has its own file, which creates the clocks, sets the case analysis and then reads the common part. The flow reads a file of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read by
+     - Contents
+   * - ``func.sdc``
+     - sign-off, mode ``func``
+     - ``clk`` at 941 ps, ``ring_clk`` at 10 ns, ``scan_en`` and ``test_mode`` at 0, the clock crossings
+   * - ``shift.sdc``
+     - sign-off, mode ``shift``
+     - both clocks at 10 ns as one synchronous pair, ``scan_en`` and ``test_mode`` at 1
+   * - ``common.sdc``
+     - the three others
+     - uncertainty, derates, drivers, loads, port delays and resets
+   * - ``flow.sdc``
+     - synthesis, placement and repair
+     - the clocks of ``func`` with ``scan_en`` and ``test_mode`` left free
+
+The files are read from the root of the repository, because they source one another by relative path.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 941 ps
+     - 10,000 ps
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10,000 ps
+     - 10,000 ps
+
+Every clock has 28 ps of setup and 8 ps of hold uncertainty. Cell and net delays are derated by 5% early and late. The SRAM models have only a typical view, so their cells take 10% each way.
+
+Ports
+-----
+
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF. Port delays count from the mean clock arrival at the registers. Before the clock tree is built that is the ideal clock edge, and afterwards ``at_mean_arrival`` picks the register nearest the mean as the reference pin, so you must source ``common.sdc`` again once the tree is in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``ce_tdata``, ``ce_tvalid``, ``ce_tlast``, ``ce_tuser`` in, ``ce_tready`` out
+     - ``clk``
+     - 376 / 0
+     - 376 / 0
+   * - ``cim_tdata``, ``cim_tvalid``, ``cim_tlast``, ``cim_tuser`` in, ``cim_tready`` out
+     - ``clk``
+     - 424 / 0
+     - 424 / 0
+   * - ``rec_tready`` in, ``rec_tdata``, ``rec_tvalid``, ``rec_tlast`` out
+     - ``clk``
+     - 470 / 0
+     - 470 / 0
+   * - ``ring_in``, ``ring_shift``, ``ring_update``, ``ring_capture`` in, ``ring_out`` out
+     - ``ring_clk``
+     - 5,000 / 0
+     - 5,000 / 0
+   * - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     - half the ``clk`` period / 0
+     - half the ``clk`` period / 0
+
+The scan ports therefore have 5,000 ps in mode ``shift``, the mode in which they carry data, and 470.5 ps in ``func`` and in the flow. The ready signal of each stream is held to the budget of the stream that it answers.
+
+Resets and crossings
+--------------------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by ``set_max_delay -ignore_clock_latency`` to one period of its own clock and has its hold (removal) check removed with ``set_false_path -hold``. In mode ``shift`` ``test_mode`` routes the pin straight to the internal reset, and the same bound of 10,000 ps applies.
+
+In mode ``func`` the clocks are asynchronous. The paths from ``ring_clk`` to ``clk`` carry the configuration request into its two-flop synchronizer and the update register into the active table, which the core copies only after the synchronized request arrives while the ring holds the register still. The paths from ``clk`` to ``ring_clk`` carry the acknowledge and the status holding register in the same manner. Both directions are bounded to one ``clk`` period (941 ps) with ``set_max_delay -ignore_clock_latency`` and have no hold check. No clock groups and no false path on the setup side are used. In mode ``shift`` the two clocks come from one tester source and every path between them is timed as a synchronous path.
+
+Flow constraints
+----------------
+
+``flow.sdc`` times the clocks of ``func`` but sets no case analysis on ``scan_en`` and ``test_mode``, so that repair in the flow sees both sides of every scan and reset multiplexer. Both pins change only between shift and capture, so a ``set_max_delay`` of one shift period (10,000 ps) from them keeps the flow from timing them as ``clk`` inputs into ``ring_clk`` registers and ``ring_out``. The crossings keep their hold check, because mode ``shift`` times them as synchronous paths and their hold must be repaired too. The synthesis clock period is taken from the first ``-period`` in this file.
+
+The constraints name only ports, the two clocks and the SRAM library cells (``fakeram_*``), so they do not depend on instance names in the RTL.

@@ -1,0 +1,192 @@
+Galena-IME floorplan
+====================
+
+Galena-IME is one flat block whose data flows from west to east. Both input streams enter on the west edge, fill the three input SRAMs, pass through the lanes in the middle and leave through the covariance and signal SRAMs to the result port on the east edge. The die is a 3:2 rectangle, and the core is divided into five zones across its width. Every size below is derived from the area estimate of the Galena-IME architecture plan, section "Floorplan". The flow repeats the derivation on the synthesized netlist at every run, so the die follows the RTL until RTL freeze fixes it.
+
+Die size
+--------
+
+The core must hold the cells and the SRAMs at 52% utilization, counted on the netlist after scan replacement. The flow counts every ``DFFHQNx`` flip-flop at the area of its ``SDFHx`` twin (0.3645 um² in place of 0.2916 um² at drive 1), adds the SRAM area and divides by 0.52. With about 7,000 um² of cells and 7,725 um² of SRAM this gives a core area ``A`` of 28,317 um².
+
+The die has height ``H``, width ``1.5 H`` and a core margin ``m`` of 2.16 um on every side (eight rows, and 45 M4 tracks). Solving ``(1.5 H - 2m)(H - 2m) = A`` gives
+
+``H = (2.5 m + sqrt((0.5 m)² + 1.5 A)) / 1.5``
+
+which is 141.00 um. The flow rounds ``H`` to a multiple of 0.54 um (two rows), so that ``1.5 H`` is a multiple of the 0.054 um site. The result is a die of 211.41 x 140.94 um with a core of 207.09 x 136.62 um at 52.04%.
+
+Zones
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Width (um)
+     - Contents
+   * - Ingest
+     - 14.00
+     - Input port registers and skid buffers of both streams
+   * - Input memories
+     - 66.16
+     - ``u_ce_ram0`` and ``u_ce_ram1`` across a 12 um channel, ``u_res_ram`` back to back with ``u_ce_ram1``, with the PRB register and the precoder in the band above
+   * - Lanes
+     - 57.49
+     - The lanes between ``u_res_ram`` and ``u_cov_ram0``, with the preload bus entering from the west and the write-back buses leaving to the east
+   * - Output memories
+     - 49.44
+     - ``u_cov_ram0`` and ``u_cov_ram1`` across a 12 um channel, ``u_sig_ram`` at the north edge, the SINR front end in the band above
+   * - Egress
+     - 20.00
+     - Result records and port registers
+
+The input zone is a 2 um halo, three 16.72 um SRAMs, the 12 um channel and a second halo. The output zone is two SRAMs, the channel and two halos. The lanes take what remains, so they are the zone that grows or shrinks with the measured area. The flow stops if the lanes zone comes out under 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Place
+     - Pins face
+   * - ``u_ce_ram0``
+     - fakeram_256x128
+     - MY
+     - south edge, 2 um into the input zone
+     - east, into the channel
+   * - ``u_ce_ram1``
+     - fakeram_256x128
+     - R0
+     - south edge, 12 um east of ``u_ce_ram0``
+     - west, into the channel
+   * - ``u_res_ram``
+     - fakeram_256x128
+     - MY
+     - south edge, against ``u_ce_ram1``
+     - east, into the lanes
+   * - ``u_cov_ram0``
+     - fakeram_256x128
+     - MY
+     - south edge, 12 um west of ``u_cov_ram1``
+     - east, into the channel
+   * - ``u_cov_ram1``
+     - fakeram_256x128
+     - R0
+     - south edge, 22 um from the east edge of the core
+     - west, into the channel
+   * - ``u_sig_ram``
+     - fakeram_256x64
+     - MY
+     - north edge, above ``u_cov_ram0``
+     - east, into the SINR band
+
+The floorplan script finds each SRAM by its master (``fakeram_*``) and the name of its wrapper. The SRAMs sit flush with the core edge, so no short rows are left beside them. Their x position is on the 0.054 um site grid, and their y position is a multiple of 2.16 um from the core origin, which puts their M4 pins on M4 tracks. Each SRAM has a 2 um halo, and the rows stop 2 um from it, so no cell is placed there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span
+   * - ``ce_*``
+     - west
+     - M4
+     - south half of the core height
+   * - ``cim_*``
+     - west
+     - M4
+     - north half of the core height
+   * - ``rec_*``
+     - east
+     - M4
+     - core height
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``clk``, ``rst_n``
+     - north
+     - M5
+     - 9 um around the middle, ``clk`` at the centre
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - under the lanes zone
+
+Within a group the pins are spread evenly in bit order, from south to north or from west to east, each on a routing track. The pin order is therefore fixed by the port list and does not move between runs.
+
+Routing layers and reserved tracks
+----------------------------------
+
+Signals route on M2 to M7. M8 and M9 carry only the power grid. One third of the M7 tracks belong to the modem, which runs sample buses across the block. M7 tracks run north to south at ``x = 0.016 + 0.064 k`` um from the west edge of the die, and every track with ``k`` mod 3 equal to 2 is reserved. Each reserved track is a routing obstruction one track wide over the whole die height, so the router uses only the other two thirds of M7. The obstructions are added after the power grid, because pdngen drops its stacked vias next to an M7 obstruction.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.76
+     - bridges from the rails and the SRAM M4 pins to M8
+   * - M8
+     - horizontal
+     - 0.48
+     - 4.32
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - mesh, and the block's supply pins
+
+VDD and VSS straps alternate at half the pitch. An M5 strap is 0.12 um wide because that is the narrowest width through which pdngen can build the stacked via to M8. Each strap is centred on an M7 track with ``k`` mod 3 equal to 0, and the pitch of 5.76 um is 90 tracks, so every strap stays on such a track. The stacked via from M5 to M8 is one column wide, which makes every M7 landing exactly one track wide on a track that the block owns, beside and never on a reserved track. Its cuts are 78 nm apart, to keep the V6 spacing.
+
+The static drop limit is 3% of the supply on each rail, which is 21 mV at the typical corner of 0.7 V. Each 256x128 SRAM is taken at 6 mW (6.1 uA/um² over its area) and the 256x64 at 4 mW (8.1 uA/um²). Both are estimates. To cover the logic without a power figure, the grid is sized for a uniform 8 uA/um², the density of the smaller SRAM, over the whole core. The drop then adds up from the cell to an M9 pin as follows, with the kit's sheet resistances (M1 1.268, M2 0.832, M5 0.463, M8 and M9 0.401 ohm per square) and via resistances (V2 and V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm per cut).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Model
+     - Drop (mV)
+   * - M1 and M2 rail
+     - 0.54 um strip per rail, 27.9 ohm/um, fed every 5.76 um from both ends
+     - 0.50
+   * - Rail to M5
+     - one V2, V3 and V4 in series (46.2 ohm), 25 uA each
+     - 1.15
+   * - M5 strap
+     - 3.86 ohm/um, 46 uA/um, fed every 4.32 um from both ends
+     - 0.42
+   * - M5 to M8
+     - six cuts on each of V5, V6 and V7 (4.7 ohm), 199 uA each
+     - 0.94
+   * - M8 strap
+     - 0.84 ohm/um, 35 uA/um, fed every 21.6 um from both ends
+     - 1.68
+   * - M8 to M9
+     - 56 cuts of V8 (0.11 ohm), 746 uA each
+     - 0.08
+   * - Total
+     -
+     - 4.77
+
+The block's own drop is therefore about 0.7% of the supply, and the rest of the 3% is left to the level above, whose drop adds to it. Inside each SRAM the current reaches the M5 straps through its 110 M4 supply strips, about 27 uA per V4 cut, which adds 0.3 mV. The pitches of M8 and M9 cost no signal tracks. The M5 straps take 6 of every 120 M5 tracks, and this is what keeps their pitch at 5.76 um rather than finer.
+
+Checking the floorplan
+----------------------
+
+``make check-floorplan`` reads the placed database and the settings in ``flow/config.mk`` and checks the outline and margins, the start utilization on the floorplan database, the SRAM places, orientations, halos and order, that no cell lies in a halo, the edge and layer of every pin, the signal and supply layers, and the reserved M7 tracks with every M7 via landing. It prints one line per check and ends with the number passed and failed. ``make check-floorplan-fault`` moves ``ce_tvalid`` to the east edge in a copy of the placed database and passes only if the check then fails on that pin. ``make flow-ci`` runs the flow to global placement and both checks on its result.
