@@ -52,11 +52,12 @@ define run_stage
 	fi
 endef
 
-STAGES_AFTER_synth := floorplan global-place place
-STAGES_AFTER_floorplan := global-place place
-STAGES_AFTER_global-place := place
+STAGES_AFTER_synth := floorplan global-place place place-repair
+STAGES_AFTER_floorplan := global-place place place-repair
+STAGES_AFTER_global-place := place place-repair
+STAGES_AFTER_place := place-repair
 
-.PHONY: synth floorplan global-place place
+.PHONY: synth floorplan global-place place place-repair
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -68,6 +69,10 @@ global-place: floorplan
 
 place: global-place
 	$(call run_stage,place,global-place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Repair setup and hold on the legal placement at both corners
+place-repair: place
+	$(call run_stage,place-repair,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_6_place_repair_timing.odb,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-3_6_place_repair_timing)
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design

@@ -9,6 +9,7 @@
     "rtl/ime_csa_tree.sv",
     "rtl/ime_lane.sv",
     "rtl/ime_lanes.sv",
+    "rtl/ime_prefix_adder.sv",
     "rtl/ime_precoder.sv",
     "rtl/ime_residual_fetch.sv",
     "rtl/ime_sequencer.sv",

@@ -312,21 +312,36 @@ module ime_precoder #(
   end
 
   // Add ports 0 and 1 while port 1 leaves the SRAM
+  // The three adders behind the SRAM output are parallel-prefix adders,
+  // because synthesis builds a plain add as a ripple chain.
   logic pair_clk;
   logic [3:0][18:0] pair_real;
   logic [3:0][18:0] pair_imag;
   logic [3:0][18:0] pair_real_next;
   logic [3:0][18:0] pair_imag_next;
 
-  always_comb begin
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      logic [37:0] term0;
-      logic [37:0] term1;
-      term0 = rotate(prb_word[first_half][0], antenna, first_phases[1:0]);
-      term1 = rotate(read_word, antenna, first_phases[3:2]);
-      pair_real_next[antenna] = term0[18:0] + term1[18:0] + 19'(first_negations[2:0]);
-      pair_imag_next[antenna] = term0[37:19] + term1[37:19] + 19'(first_negations[5:3]);
-    end
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_pair
+    logic [37:0] term0;
+    logic [37:0] term1;
+    logic [18:0] base_real;
+    logic [18:0] base_imag;
+
+    assign term0 = rotate(prb_word[first_half][0], antenna, first_phases[1:0]);
+    assign term1 = rotate(read_word, antenna, first_phases[3:2]);
+    assign base_real = term0[18:0] + 19'(first_negations[2:0]);
+    assign base_imag = term0[37:19] + 19'(first_negations[5:3]);
+
+    ime_prefix_adder #(.WIDTH(19)) u_add_real (
+      .a   (base_real),
+      .b   (term1[18:0]),
+      .sum (pair_real_next[antenna])
+    );
+
+    ime_prefix_adder #(.WIDTH(19)) u_add_imag (
+      .a   (base_imag),
+      .b   (term1[37:19]),
+      .sum (pair_imag_next[antenna])
+    );
   end
 
   galena_clock_gate u_pair_gate (
@@ -353,13 +368,22 @@ module ime_precoder #(
   logic [3:0][18:0] partial_real_next;
   logic [3:0][18:0] partial_imag_next;
 
-  always_comb begin
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      logic [37:0] term2;
-      term2 = rotate(read_word, antenna, first_phases[5:4]);
-      partial_real_next[antenna] = pair_real[antenna] + term2[18:0];
-      partial_imag_next[antenna] = pair_imag[antenna] + term2[37:19];
-    end
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_partial
+    logic [37:0] term2;
+
+    assign term2 = rotate(read_word, antenna, first_phases[5:4]);
+
+    ime_prefix_adder #(.WIDTH(19)) u_add_real (
+      .a   (pair_real[antenna]),
+      .b   (term2[18:0]),
+      .sum (partial_real_next[antenna])
+    );
+
+    ime_prefix_adder #(.WIDTH(19)) u_add_imag (
+      .a   (pair_imag[antenna]),
+      .b   (term2[37:19]),
+      .sum (partial_imag_next[antenna])
+    );
   end
 
   galena_clock_gate u_partial_gate (
@@ -379,17 +403,37 @@ module ime_precoder #(
     end
   end
 
+  // Add port 3 while it leaves the SRAM
+  logic [3:0][18:0] first_real;
+  logic [3:0][18:0] first_imag;
+
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_first
+    logic [37:0] term3;
+
+    assign term3 = rotate(read_word, antenna, first_phases[7:6]);
+
+    ime_prefix_adder #(.WIDTH(19)) u_add_real (
+      .a   (partial_real[antenna]),
+      .b   (term3[18:0]),
+      .sum (first_real[antenna])
+    );
+
+    ime_prefix_adder #(.WIDTH(19)) u_add_imag (
+      .a   (partial_imag[antenna]),
+      .b   (term3[37:19]),
+      .sum (first_imag[antenna])
+    );
+  end
+
   // Form the co-phasing sums
   logic [3:0][18:0] cophase_real_next;
   logic [3:0][18:0] cophase_imag_next;
 
   always_comb begin
     for (int antenna = 0; antenna < 4; antenna++) begin
-      logic [37:0] last_term;
-      last_term = rotate(read_word, antenna, first_phases[7:6]);
       if (first_slot) begin
-        cophase_real_next[antenna] = partial_real[antenna] + last_term[18:0];
-        cophase_imag_next[antenna] = partial_imag[antenna] + last_term[37:19];
+        cophase_real_next[antenna] = first_real[antenna];
+        cophase_imag_next[antenna] = first_imag[antenna];
       end else begin
         cophase_real_next[antenna] = 19'(slot_negations[2:0]);
         cophase_imag_next[antenna] = 19'(slot_negations[5:3]);
