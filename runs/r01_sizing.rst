@@ -20,4 +20,4 @@ Placement repair added almost nothing, so the ratio of placed to synthesized cel
 
 ``LANES`` can be 3, 4 or 5. A lane costs about 3,500 cells, so three lanes would give about 88,000 cells and five about 95,000. Every choice is far above the estimate of 50,000 placed cells, and three lanes is the nearest. Three lanes give one interferer vector every 4 cycles, though, and the throughput target of 3.0 cycles a vector would fail. ``LANES`` is therefore set to 4, the smallest count that meets the throughput target. The testbench's workload measures 3.00.
 
-The cell count stays open at about 1.8 times the estimate. It follows from the function as specified: a 1,185-bit ring with its update register and the core's active table (3,555 flops), a synchronous reset on every register, clock gates on every register group, and a 16-bit complex MAC that serves the quadratic form. The count is inside the ceiling of 100,000 cells in the sign-off limits.
+Keeping one PRB register (run D onward) removed 512 flip-flops and their select, and run E synthesized to 88,577 standard cells and 12,054 flip-flops. The cell count stays open at about 1.8 times the estimate. It follows from the function as specified: a 1,185-bit ring with its update register and the core's active table (3,555 flops), a synchronous reset on every register, clock gates on every register group, and a 16-bit complex MAC that serves the quadratic form. The count is inside the ceiling of 100,000 cells in the sign-off limits.
