@@ -1,8 +1,8 @@
 # Floorplan
 
-# Die size, set by floorplan.tcl from these
-export START_UTILIZATION = 52
-export DIE_ASPECT = 1.5
+# Die outline, fixed at RTL freeze (3:2, 52% of the core at freeze); floorplan.tcl sets it and reports the utilization
+export DIE_WIDTH = 246.24
+export DIE_HEIGHT = 164.16
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)

@@ -41,7 +41,10 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 set margin [setting CORE_MARGIN]
 if {[$die xMin] != 0 || [$die yMin] != 0} { lappend faults "die does not start at the origin" }
-if {abs($width / $height - [setting DIE_ASPECT]) > 0.002} { lappend faults [format "aspect %.4f" [expr {$width / $height}]] }
+# The outline is fixed at RTL freeze: the die must be exactly the configured width and height
+if {abs($width - [setting DIE_WIDTH]) > 0.0005 || abs($height - [setting DIE_HEIGHT]) > 0.0005} {
+  lappend faults [format "die %.3f x %.3f um, not the fixed %s x %s um" $width $height [setting DIE_WIDTH] [setting DIE_HEIGHT]]
+}
 foreach {side value} [list west [$core xMin] south [$core yMin] east [expr {[$die xMax] - [$core xMax]}] north [expr {[$die yMax] - [$core yMax]}]] {
   if {abs([um $value] - $margin) > 0.001} { lappend faults "core margin [um $value] um on the $side" }
 }
@@ -82,8 +85,9 @@ if {[$start_core dx] != [$core dx] || [$start_core dy] != [$core dy]} {
 }
 set start_utilization [expr {100.0 * ($cells + $macros) / ([$start_core dx] * double([$start_core dy]))}]
 set faults {}
-if {abs($start_utilization - [setting START_UTILIZATION]) > 1.0} {
-  lappend faults [format "start utilization %.2f%%" $start_utilization]
+# The fixed outline gives the utilization: it is reported, and must leave the placer room
+if {$start_utilization <= 0 || $start_utilization > 60.0} {
+  lappend faults [format "start utilization %.2f%% in the fixed outline" $start_utilization]
 }
 if {$scan == 0 || $plain > 16} { lappend faults "$scan scan flops and $plain plain flops after the swap" }
 verdict utilization $faults [format "%.2f%% at floorplan with %d scan flops and %d plain flops left" $start_utilization $scan $plain]

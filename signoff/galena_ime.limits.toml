@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000 placed cells
+# ceiling at twice the statement of work's estimate of 50,000 placed cells
 cells = 100000
 
 [limits]
@@ -75,3 +75,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_vector_interval"
 max = 3.0
+
+# Outline fixed at RTL freeze: 246.24 x 164.16 um, 3:2, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 40422.0
+max = 40423.5
