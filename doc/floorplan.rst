@@ -1,18 +1,14 @@
 Galena-IME floorplan
 ====================
 
-Galena-IME is one flat block whose data flows from west to east. Both input streams enter on the west edge, fill the three input SRAMs, pass through the lanes in the middle and leave through the covariance and signal SRAMs to the result port on the east edge. The die is a 3:2 rectangle, and the core is divided into five zones across its width. Every size below is derived from the area estimate of the Galena-IME architecture plan, section "Floorplan". The flow repeats the derivation on the synthesized netlist at every run, so the die follows the RTL until RTL freeze fixes it.
+Galena-IME is one flat block whose data flows from west to east. Both input streams enter on the west edge, fill the three input SRAMs, pass through the lanes in the middle and leave through the covariance and signal SRAMs to the result port on the east edge. The die is a 3:2 rectangle, and the core is divided into five zones across its width.
 
 Die size
 --------
 
-The core must hold the cells and the SRAMs at 52% utilization, counted on the netlist after scan replacement. The flow counts every ``DFFHQNx`` flip-flop at the area of its ``SDFHx`` twin (0.3645 um² in place of 0.2916 um² at drive 1), adds the SRAM area and divides by 0.52. With about 7,000 um² of cells and 7,725 um² of SRAM this gives a core area ``A`` of 28,317 um².
+The outline was fixed at RTL freeze at 246.24 x 164.16 um (40,422.8 um²), with a core margin of 2.16 um on every side (eight rows, and 45 M4 tracks), so the core is 241.92 x 159.84 um (38,668.5 um²). The width is 4,560 sites of 0.054 um and the height 608 rows of 0.27 um. ``flow/floorplan.mk`` sets the outline (``DIE_WIDTH``, ``DIE_HEIGHT``), and the flow no longer derives it from the netlist.
 
-The die has height ``H``, width ``1.5 H`` and a core margin ``m`` of 2.16 um on every side (eight rows, and 45 M4 tracks). Solving ``(1.5 H - 2m)(H - 2m) = A`` gives
-
-``H = (2.5 m + sqrt((0.5 m)² + 1.5 A)) / 1.5``
-
-which is 141.00 um. The flow rounds ``H`` to a multiple of 0.54 um (two rows), so that ``1.5 H`` is a multiple of the 0.054 um site. The result is a die of 211.41 x 140.94 um with a core of 207.09 x 136.62 um at 52.04%.
+The outline came from the scan netlist at freeze: the core holds the cells and the SRAMs at 52% utilization when every ``DFFHQNx`` flip-flop is counted at the area of its ``SDFHx`` twin (0.3645 um² in place of 0.2916 um² at drive 1). The floorplan step reports that figure at every run. In run I it is 51.97% (12,066 flip-flops, 12,373 um² of cells and 7,725 um² of SRAM). The architecture plan's estimate of about 7,000 um² of cells would have given a die of 211.41 x 140.94 um, and the core is about 37% larger in area because the cells are (see the specification, section "Sizing").
 
 Zones
 -----
@@ -30,7 +26,7 @@ Zones
      - 66.16
      - ``u_ce_ram0`` and ``u_ce_ram1`` across a 12 um channel, ``u_res_ram`` back to back with ``u_ce_ram1``, with the PRB register and the precoder in the band above
    * - Lanes
-     - 57.49
+     - 92.30
      - The lanes between ``u_res_ram`` and ``u_cov_ram0``, with the preload bus entering from the west and the write-back buses leaving to the east
    * - Output memories
      - 49.44
@@ -39,7 +35,7 @@ Zones
      - 20.00
      - Result records and port registers
 
-The input zone is a 2 um halo, three 16.72 um SRAMs, the 12 um channel and a second halo. The output zone is two SRAMs, the channel and two halos. The lanes take what remains, so they are the zone that grows or shrinks with the measured area. The flow stops if the lanes zone comes out under 40 um.
+The input zone is a 2 um halo, three 16.72 um SRAMs, the 12 um channel and a second halo. The output zone is two SRAMs, the channel and two halos. The lanes take what remains of the fixed core, 92.30 um from 82.33 to 174.63 um (the floorplan step's own report in run I). The flow stops if the lanes zone comes out under 40 um.
 
 .. list-table::
    :header-rows: 1
@@ -195,12 +191,61 @@ Once the clock tree is built, ``flow/scan_reorder.tcl`` restitches the chains le
 
 The SDFH flops have only an inverting output, so each stage inverts the shifted data. ``scan_in[i]`` drives the first flop of chain ``i`` and ``scan_out[i]`` is driven by its last flop. In mode shift, ``scan_en`` and ``test_mode`` are held at 1, the clock gates pass the clock, the reset synchronizers are bypassed and both clocks run from the tester at 10 ns in phase.
 
+Scan chain plan
+---------------
+
+The specification asks for full scan in 24 chains whose lengths lie within 5% of each other, and the RTL declares ``scan_in[23:0]`` and ``scan_out[23:0]``, so the netlist and the abstract carry the scan ports from the first synthesis on. The 12,060 scan flops of the frozen netlist (run H) are cut into 12 chains of 503 and 12 of 502, which differ by one flop, or 0.2%.
+
+A pattern is loaded while the response of the pattern before it is unloaded, so each pattern costs as many shift cycles as the longest chain, 503, plus its capture cycle. At the shift clock of 100 MHz that is 5.03 us of shift, and 5.04 us a pattern with one capture cycle. A test of ``P`` patterns takes ``504 P + 503`` cycles, the last 503 to unload the final response. The lockup latch and the port buffers add no cycle.
+
+The order that ``flow/scan_reorder.tcl`` sets runs through the ring_clk leaves first and then through the clk leaves from the north edge southwards, and each chain is the next run of 502 or 503 flops in that order. With about 1,240 leaf groups in run H, a chain takes about 52 groups in a row and changes clock branch about as often. A cut between two chains adds one change at most, so the number of hops that need hold buffers hardly depends on the chain count.
+
+The chain count trades shift time against scan pins and wires. For a given number of flops and shift clock, the shift time falls in inverse proportion to the number of chains, while every added chain costs routing and net load (A Scan-Chain Based State Retention Methodology for IoT Processors Operating on Intermittent Energy, section IV.A, "Scan Chain Architecture"). That paper sets its count near the square root of the flop count (sections IV.A and V), a rule that weighs the energy of saving and restoring state against active power. Galena-IME uses its chains for test only, and the rule would give about 110 chains and 220 scan ports here, so it does not set the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Longest chain
+     - Cycles a pattern, one capture cycle
+     - Time a pattern at 100 MHz
+     - Relative time
+     - Scan data pins, one copy
+     - Scan data pins, two copies
+   * - 16
+     - 754
+     - 755
+     - 7.55 us
+     - 1.50
+     - 32
+     - 64
+   * - 24
+     - 503
+     - 504
+     - 5.04 us
+     - 1.00
+     - 48
+     - 96
+   * - 32
+     - 377
+     - 378
+     - 3.78 us
+     - 0.75
+     - 64
+     - 128
+
+The block could carry either alternative. On the south edge 66 scan and test pins would still be 1.4 um apart under the lanes zone, against an M5 track pitch of 0.048 um. Each chain adds two nets between its port buffers on the south edge and its first and last flops, each at most about 330 um long, so eight more chains add at most about 5.3 mm of wire, under 1% of the 672 mm that global routing laid in run H. The cost lies at the modem level, which routes the scan data nets of both copies to its test access. Every flop shifts in every cycle whatever the count, so the shift power stays about the same, while the switching a pattern grows with the chain length.
+
 Clock tree
 ----------
 
-The clk pin is at the middle of the north edge. The tree builder starts there and builds its H-tree over the whole core, so the trunk passes the lanes zone on its way south. It estimates clock wires on M5 (``set_wire_rc -clock -layer M5``), whose resistance is a third of the platform's default estimate. Before the tree is built, ``flow/cts_pre.tcl`` takes the six SRAM clock pins off the clk net, because the tree builder would otherwise put them on a macro tree of their own, clocked earlier than the flops. After the tree, ``flow/cts_post.tcl`` gives each SRAM clock pin a buffer of its own beside the SRAM, a copy of the nearest ungated leaf buffer driven from the same net, so that the SRAM is clocked at the depth of its flops.
+The clk pin is at the middle of the north edge. The tree builder starts there and builds its H-tree over the whole core, so the trunk passes the lanes zone on its way south and branches west and east. It estimates clock wires on M5 (``set_wire_rc -clock -layer M5``), whose resistance is a third of the platform's default estimate, and it builds only the trees of the two clock ports (``-clk_nets {clk ring_clk}``).
 
-The tree builder builds one tree for the ungated registers and one below each of the 248 clock gates, and balances them by a chain of delay buffers at the root of the ungated tree. That chain left the 228 ungated registers about 45 ps after the mean of the gated ones. ``flow/cts_balance.tcl`` takes buffers out of the chain until both means agree within one buffer delay, and then delays the early port registers. For each leaf net it puts a BUFx4 between the net and the early port registers on it, in rounds, until no group can take another buffer without passing the latest port register. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival at the registers, and setup and hold are repaired at both corners. The tree is not a hand-built trunk, and the gated branches are balanced only as far as these two steps reach.
+The sinks of that tree are the clock gates and the few ungated registers, so gated and ungated registers share the trunk and every level above the leaves. Before the tree is built, ``flow/cts_gates.tcl`` splits the registers of each of the 248 clock gates by location, by halves along the longer side, until a group has at most 24 registers in a box of at most 40 um half-perimeter. The gate is cloned for each further group, with the same clock, enable and test enable, moved to the middle of its group and sized for its load (``ICGx2`` up to 6 registers, ``ICGx3`` up to 14, ``ICGx4`` above). In run I this gave 810 gates in 810 groups, and each gate drives its registers directly. No delay buffers are added to balance one branch against another (``-no_insertion_delay``).
+
+A gate adds its own delay (about 35 to 45 ps at the slow corner) below the leaf, so the 228 ungated ``clk`` registers would be clocked that much early. ``flow/cts_balance.tcl`` gives each leaf net's ungated registers one BUFx4 of their own, which brought their mean from 307.6 to 343.9 ps against 350.3 ps for the gated registers in run I. It then delays the early port registers. For each leaf net it puts a BUFx4 between the net and the early port registers on it, in rounds, until no group can take another buffer without passing the latest port register. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival at the registers, and setup and hold are repaired at both corners.
+
+The SRAM clock pins are taken off the clk net before the tree is built (``flow/cts_pre.tcl``), because the tree builder would otherwise put them on a macro tree of their own, clocked earlier than the flops. After the tree, ``flow/cts_post.tcl`` gives each SRAM clock pin a BUFx4 beside the SRAM, driven from the nearest leaf net, so that the SRAM is clocked one cell after the leaf like the gated registers. The clock slew target of the tree and its repair is 75 ps at the slow corner (``CTS_CLOCK_SLEW``), set for the limit of 60 ps at the typical corner.
 
 Clock tree report
 -----------------

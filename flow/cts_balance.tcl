@@ -1,7 +1,9 @@
 # Clock tree balance
 
-# Trim the delay chain above the ungated registers
-# The tree builder balances the ungated register tree against the deepest gated branch by a chain of delay buffers at its root, which leaves the ungated registers about 45 ps after the gated mean. Buffers are taken out of that chain until both means are within one buffer delay.
+# Balance the ungated registers against the gated ones at the leaves
+# Each clock gate sits at the leaf level and adds its own delay to its registers, so the few ungated clk registers
+# are clocked one gate delay early. Where the gap is more than half a buffer delay, each leaf net's ungated
+# registers get one buffer of their own.
 proc balance_gated {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} { return 0 }
@@ -28,49 +30,39 @@ proc balance_means {} {
     set gated [balance_gated [$iterm getNet]]
     lset sums $gated [expr {[lindex $sums $gated] + [get_property $pin arrival_max_rise]}]
     lset counts $gated [expr {[lindex $counts $gated] + 1}]
-    if {!$gated} { lappend ungated $iterm }
+    if {!$gated} { lappend ungated $pin }
   }
-  if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} { error "Clock balance: no ungated or no gated clk register" }
-  list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}] $ungated [lindex $counts 0] [lindex $counts 1]
+  if {[lindex $counts 1] == 0} { error "Clock balance: no gated clk register" }
+  set ungated_mean [expr {[lindex $counts 0] ? [lindex $sums 0] / [lindex $counts 0] : 0.0}]
+  list $ungated_mean [expr {[lindex $sums 1] / [lindex $counts 1]}] $ungated [lindex $counts 0] [lindex $counts 1]
 }
 
 lassign [balance_means] ungated_mean gated_mean ungated_pins ungated_count gated_count
 puts [format "Clock balance: %d ungated registers at %.1f ps, %d gated at %.1f ps (mean, slow)" $ungated_count $ungated_mean $gated_count $gated_mean]
-
-# Walk from an ungated register to the port and keep the single-load delay buffers
-set chain {}
-set net [[lindex $ungated_pins 0] getNet]
-while {[llength [$net getBTerms]] == 0} {
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
+set leaf_buffers 0
+if {$ungated_count > 0 && $gated_mean - $ungated_mean > $::env(CTS_BALANCE_FIRST_DELAY) / 2.0} {
+  set groups [dict create]
+  foreach pin $ungated_pins {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
-  set cell [$driver getInst]
-  if {[string match delaybuf_* [$cell getName]] && [llength [$net getITerms]] == 2} { set chain [linsert $chain 0 $cell] }
-  set net [[$cell findITerm A] getNet]
-}
-if {[llength $chain] > 0} {
-  set first [get_pins [[lindex $chain 0] getName]/A]
-  set last [get_pins [[lindex $chain end] getName]/Y]
-  set step [expr {([get_property $last arrival_max_rise] - [get_property $first arrival_max_rise]) / [llength $chain]}]
-  set count [expr {min([llength $chain], int(round(($ungated_mean - $gated_mean) / $step)))}]
-  puts [format "Clock balance: %d delay buffers of about %.1f ps above the ungated registers, %d taken out" [llength $chain] $step $count]
-
-  # Join each removed buffer's input and output nets
-  foreach cell [lrange $chain 0 [expr {$count - 1}]] {
-    set input [[$cell findITerm A] getNet]
-    set output [[$cell findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] eq $cell} continue
-      $iterm disconnect
-      $iterm connect $input
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {net pins} $groups {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net [get_nets $net] -load_pins $pins -location [list $x $y] \
+      -buffer_name ungated_balance -net_name ungated_balance
+    incr leaf_buffers
   }
   estimate_parasitics -placement
   lassign [balance_means] ungated_mean gated_mean
-  puts [format "Clock balance: ungated registers now at %.1f ps, gated at %.1f ps" $ungated_mean $gated_mean]
+  puts [format "Clock balance: %d leaf buffers; ungated registers now at %.1f ps, gated at %.1f ps" $leaf_buffers $ungated_mean $gated_mean]
 }
 
 # Port register balance

@@ -23,7 +23,7 @@ proc ungated_clock_net {net port} {
   return 0
 }
 
-# Collect the leaf nets of the ungated clk tree with the places of their flops
+# Collect the leaf nets of the clk tree, which drive clock gates and ungated flops, with the places of their loads
 set leaves {}
 foreach net [$block getNets] {
   set driver NULL
@@ -31,7 +31,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match {[SI][DC]*} [[[$iterm getInst] getMaster] getName]]} {
       lappend sinks [[$iterm getInst] getLocation]
     }
   }
@@ -39,10 +39,11 @@ foreach net [$block getNets] {
   if {![ungated_clock_net $net clk]} continue
   lappend leaves [list $net $sinks]
 }
-if {[llength $leaves] == 0} { error "Clock tree: no leaf net of the clk tree drives flops" }
+if {[llength $leaves] == 0} { error "Clock tree: no leaf net of the clk tree drives clock gates or flops" }
 
-# Give each SRAM clock pin a leaf buffer of its own beside it
-# The buffer copies the nearest ungated leaf's buffer and is driven from the same net, so the SRAM is clocked at the flops' depth.
+# Give each SRAM clock pin a buffer of its own beside it
+# The buffer hangs on the nearest leaf net beside the clock gates there, so that the SRAM is clocked one cell after
+# the leaf like the gated flops.
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
   lassign $entry pin original
@@ -60,10 +61,9 @@ foreach entry $::sram_clock_pins {
     }
   }
 
-  set leaf_buffer [[lindex [lmap iterm [$best getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getInst]
   set name "[string map {/ _} [$sram getName]]_clock_buffer"
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_CLOCK_BUFFER)] $name]
+  [$buffer findITerm A] connect $best
   set net [odb::dbNet_create $block "${name}_out"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -76,7 +76,7 @@ foreach entry $::sram_clock_pins {
     $buffer setLocation [expr {[$box xMax] + $clearance}] $y
   }
   $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s clk from %s beside it, driven like %s, whose nearest flop is %.1f um away" \
+  puts [format "Clock tree: %s clk from %s beside it, on leaf net %s, whose nearest load is %.1f um away" \
     [$sram getName] $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 global_connect
@@ -97,6 +97,7 @@ report_clock_skew
 # Legalize the SRAM clock buffers, then repair setup and hold and legalize again
 detailed_placement
 estimate_parasitics -placement
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

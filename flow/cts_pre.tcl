@@ -16,3 +16,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+
+# Clock slew target for the tree and its repair, in ps at the slow corner
+# The clock-pin limit is 60 ps at the typical corner, which the slow corner's slews exceed by about a quarter.
+set_max_transition $::env(CTS_CLOCK_SLEW) -clock_path [all_clocks]
+
+# Put each clock gate beside its registers, cloned where they are spread out
+source [file join [file dirname [info script]] cts_gates.tcl]

@@ -1,0 +1,2 @@
+# Placement repair preparation
+source [file join [file dirname [info script]] design_rules.tcl]
