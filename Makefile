@@ -32,9 +32,10 @@ FLOW_SETTINGS := flow/config.mk flow/synth.mk constraints/flow.sdc constraints/c
 SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan.tcl flow/footprint.tcl flow/scan_swap.tcl flow/pdn.tcl flow/reserved_tracks.tcl
 GLOBAL_PLACE_INPUTS := flow/place.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/global_connect.tcl
-PLACE_INPUTS := flow/place.mk flow/global_connect.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/scan_reorder.tcl
-ROUTE_INPUTS := flow/route.mk flow/global_connect.tcl
+PLACE_INPUTS := flow/place.mk flow/global_connect.tcl flow/resize_pre.tcl flow/design_rules.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_gates.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/scan_reorder.tcl flow/design_rules.tcl
+ROUTE_INPUTS := flow/route.mk flow/global_connect.tcl flow/global_route_pre.tcl flow/design_rules.tcl
+ECO_INPUTS := flow/route.mk flow/eco.tcl flow/design_rules.tcl
 FINISH_INPUTS := flow/finish.mk flow/final_report_pre.tcl
 
 # Rerun a stage only when the content of its inputs changed.
@@ -49,22 +50,23 @@ define run_stage
 	  echo "$(1): running ($$key)"; \
 	  rm -f $(FLOW_STAMPS)/$(1).key $(foreach later,$(STAGES_AFTER_$(1)),$(FLOW_STAMPS)/$(later).key); \
 	  start=$$(date +%s); \
-	  $(5); \
+	  if ! ( $(5) ); then echo "$(1): FAILED"; exit 1; fi; \
 	  echo "$$key" > $(FLOW_STAMPS)/$(1).key; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
 
-STAGES_AFTER_synth := floorplan global-place place place-repair cts grt route finish
-STAGES_AFTER_floorplan := global-place place place-repair cts grt route finish
-STAGES_AFTER_global-place := place place-repair cts grt route finish
-STAGES_AFTER_place := place-repair cts grt route finish
-STAGES_AFTER_place-repair := cts grt route finish
-STAGES_AFTER_cts := grt route finish
-STAGES_AFTER_grt := route finish
-STAGES_AFTER_route := finish
+STAGES_AFTER_synth := floorplan global-place place place-repair cts grt route eco finish
+STAGES_AFTER_floorplan := global-place place place-repair cts grt route eco finish
+STAGES_AFTER_global-place := place place-repair cts grt route eco finish
+STAGES_AFTER_place := place-repair cts grt route eco finish
+STAGES_AFTER_place-repair := cts grt route eco finish
+STAGES_AFTER_cts := grt route eco finish
+STAGES_AFTER_grt := route eco finish
+STAGES_AFTER_route := eco finish
+STAGES_AFTER_eco := finish
 
-.PHONY: synth floorplan global-place place place-repair cts grt route finish
+.PHONY: synth floorplan global-place place place-repair cts grt route eco finish
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -91,6 +93,11 @@ grt: cts
 
 route: grt
 	$(call run_stage,route,grt,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Repair the routed database against extracted wires and route the changes; writes 5_route.odb again
+# Not part of make finish yet: its detailed route in a new session reroutes every net over the old wires
+eco: route
+	$(call run_stage,eco,route,$(ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,rm -f $(FLOW_RESULTS)/5_4_eco.odb && $(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && test -f $(FLOW_RESULTS)/5_4_eco.odb)
 
 finish: route
 	$(call run_stage,finish,route,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
@@ -124,6 +131,13 @@ check-floorplan-fault:
 	@grep "^FAIL pins:" $(CHECK_WORK)/misplaced_pin.log
 	@grep -q "^FAIL pins: .*ce_tvalid on the east edge" $(CHECK_WORK)/misplaced_pin.log
 	@echo "check-floorplan-fault: the check failed on the misplaced pin, as it must"
+	PLACED_DB=$(PLACED_DB) BAD_DB=$(CHECK_WORK)/widened_die.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/widen_die.tcl
+	@if PLACED_DB=$(CHECK_WORK)/widened_die.odb FLOORPLAN_DB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECK_WORK)/widened_die.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a database with a die off the fixed outline"; exit 1; fi
+	@grep -q "^FAIL outline: .*not the fixed 246.24 x 164.16 um" $(CHECK_WORK)/widened_die.log
+	@echo "check-floorplan-fault: the check failed on the widened die, as it must"
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -135,7 +149,7 @@ flow-ci: global-place
 	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 include checks.mk
--include views.mk clock.mk scan.mk
+-include views.mk clock.mk scan.mk picture.mk
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
