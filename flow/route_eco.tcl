@@ -1,16 +1,14 @@
-# Post-route ECO
-# Repairs slew, load, fanout, setup and hold on the routed database against extracted wires at both corners,
-# routes the changed nets incrementally and reports again from a new extraction. The constraints are the flow's,
-# in which scan_en and test_mode are free, so paths of both modes are repaired together.
+# Post-route ECO in the routing session
+# The detailed router does not take over the wires of a database routed in another session (runs/r08), so the
+# repair against extracted wires runs here, after the detailed route, and routes its changes in the same session.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] design_rules.tcl]
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set block [ord::get_db_block]
-set work $::env(RESULTS_DIR)
+
+# Keep the routed database before the ECO
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
 # Extract the routed wires and read them at every corner
 define_process_corner -ext_model_index 0 X
@@ -51,19 +49,16 @@ proc eco_snapshot {} {
   return $state
 }
 
-eco_extract 5_4_eco_before
+eco_extract 5_2_route_eco_before
 eco_report before
 
+# Repair against the extracted wires
 set before [eco_snapshot]
-remove_fillers
 global_route -start_incremental
-
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Legalize the new and resized cells
 detailed_placement
 global_connect
 
@@ -81,31 +76,9 @@ foreach net [$block getNets] {
 puts "ECO: $touched nets to route again"
 global_route -end_incremental
 
-# Keep guides on the touched nets only
-# Incremental global routing writes guides for every net, and the detailed router then routes every net again
-# over its own wires (over a million violations in the first attempt).
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    $net clearGuides
-  } else {
-    incr kept
-  }
-}
-puts "ECO: guides kept on $kept nets"
-
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# Route the changes in this session
+detailed_route {*}$::all_args
 if {![design_is_routed]} { error "ECO: the design has unrouted nets" }
 
-eco_extract 5_4_eco_after
+eco_extract 5_2_route_eco_after
 eco_report after
-
-orfs_write_db $work/5_route.odb
-orfs_write_sdc $work/5_route.sdc
-orfs_write_db $work/5_4_eco.odb
