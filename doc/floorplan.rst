@@ -78,6 +78,15 @@ The input zone is a 2 um halo, three 16.72 um SRAMs, the 12 um channel and a sec
 
 The floorplan script finds each SRAM by its master (``fakeram_*``) and the name of its wrapper. The SRAMs sit flush with the core edge, so no short rows are left beside them. Their x position is on the 0.054 um site grid, and their y position is a multiple of 2.16 um from the core origin, which puts their M4 pins on M4 tracks. Each SRAM has a 2 um halo, and the rows stop 2 um from it, so no cell is placed there.
 
+Layout
+------
+
+.. image:: images/layout.png
+   :width: 100%
+   :alt: Routed galena_ime of run I, cells coloured by unit
+
+The picture shows the routed database of run I (``make picture`` on ``6_final.odb``, fill left out). Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The data flows from west to east as the zones intend. The channel-estimate ingest lies against the west edge beside the ``ce_*`` pins, and the precoder, the largest unit on the input side, fills the space around the three input SRAMs and east of ``u_res_ram``. The four lanes take the middle of the core between ``u_res_ram`` and ``u_cov_ram0``, with the preload registers and the write-back below them on the side of the covariance banks, and the signal averager north of them. Lanes 2 and 3 are each split in two, a part north and a part south of lanes 0 and 1. The SINR front end surrounds ``u_cov_ram0`` and ``u_cov_ram1``, the record queue runs along the north edge on both sides of ``u_sig_ram``, and the egress sits at the east edge beside the ``rec_*`` pins. The register ring, the configuration registers and the sequencer share the north-west corner. The CSI-IM ingest lies in the band above the input SRAMs, near ``u_res_ram``, which it writes, and not in the ingest zone at the west edge. The faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
+
 Pins
 ----
 
@@ -194,11 +203,11 @@ The SDFH flops have only an inverting output, so each stage inverts the shifted 
 Scan chain plan
 ---------------
 
-The specification asks for full scan in 24 chains whose lengths lie within 5% of each other, and the RTL declares ``scan_in[23:0]`` and ``scan_out[23:0]``, so the netlist and the abstract carry the scan ports from the first synthesis on. The 12,060 scan flops of the frozen netlist (run H) are cut into 12 chains of 503 and 12 of 502, which differ by one flop, or 0.2%.
+The specification asks for full scan in 24 chains whose lengths lie within 5% of each other, and the RTL declares ``scan_in[23:0]`` and ``scan_out[23:0]``, so the netlist and the abstract carry the scan ports from the first synthesis on. The 12,060 scan flops of the frozen netlist (runs H and I) are cut into 12 chains of 503 and 12 of 502, which differ by one flop, or 0.2%.
 
 A pattern is loaded while the response of the pattern before it is unloaded, so each pattern costs as many shift cycles as the longest chain, 503, plus its capture cycle. At the shift clock of 100 MHz that is 5.03 us of shift, and 5.04 us a pattern with one capture cycle. A test of ``P`` patterns takes ``504 P + 503`` cycles, the last 503 to unload the final response. The lockup latch and the port buffers add no cycle.
 
-The order that ``flow/scan_reorder.tcl`` sets runs through the ring_clk leaves first and then through the clk leaves from the north edge southwards, and each chain is the next run of 502 or 503 flops in that order. With about 1,240 leaf groups in run H, a chain takes about 52 groups in a row and changes clock branch about as often. A cut between two chains adds one change at most, so the number of hops that need hold buffers hardly depends on the chain count.
+The order that ``flow/scan_reorder.tcl`` sets runs through the ring_clk leaves first and then through the clk leaves from the north edge southwards, and each chain is the next run of 502 or 503 flops in that order. With 849 leaf groups in run I (711 on ``clk``, 138 on ``ring_clk``), a chain takes about 35 groups in a row and changes clock branch about as often. A cut between two chains adds one change at most, so the number of hops that need hold buffers hardly depends on the chain count.
 
 The chain count trades shift time against scan pins and wires. For a given number of flops and shift clock, the shift time falls in inverse proportion to the number of chains, while every added chain costs routing and net load (A Scan-Chain Based State Retention Methodology for IoT Processors Operating on Intermittent Energy, section IV.A, "Scan Chain Architecture"). That paper sets its count near the square root of the flop count (sections IV.A and V), a rule that weighs the energy of saving and restoring state against active power. Galena-IME uses its chains for test only, and the rule would give about 110 chains and 220 scan ports here, so it does not set the count.
 
@@ -234,7 +243,7 @@ The chain count trades shift time against scan pins and wires. For a given numbe
      - 64
      - 128
 
-The block could carry either alternative. On the south edge 66 scan and test pins would still be 1.4 um apart under the lanes zone, against an M5 track pitch of 0.048 um. Each chain adds two nets between its port buffers on the south edge and its first and last flops, each at most about 330 um long, so eight more chains add at most about 5.3 mm of wire, under 1% of the 672 mm that global routing laid in run H. The cost lies at the modem level, which routes the scan data nets of both copies to its test access. Every flop shifts in every cycle whatever the count, so the shift power stays about the same, while the switching a pattern grows with the chain length.
+The block could carry either alternative. On the south edge 66 scan and test pins would still be 1.4 um apart under the lanes zone, against an M5 track pitch of 0.048 um. Each chain adds two nets between its port buffers on the south edge and its first and last flops, each at most about 330 um long, so eight more chains add at most about 5.3 mm of wire, under 1% of the 671 mm that global routing laid in run I. The cost lies at the modem level, which routes the scan data nets of both copies to its test access. Every flop shifts in every cycle whatever the count, so the shift power stays about the same, while the switching a pattern grows with the chain length.
 
 Clock tree
 ----------

@@ -244,4 +244,72 @@ LVT is the base threshold for flip-flops and clock buffers. SLVT is allowed wher
 Sizing
 ------
 
-``LANES`` is the size lever, allowed from 3 to 5. It also sets the throughput, one interferer vector every ``ceil(10 / LANES)`` cycles, and the target of 3 cycles holds at four or five lanes. The cell count is taken at the first synthesis and at the first trial placement, whose ratio gives the allowance for scan, hold buffers and repair, and ``LANES`` is then set to come nearest 50,000 placed cells. The runs table records the counts and the choice.
+``LANES`` is the size lever, allowed from 3 to 5. It also sets the throughput, one interferer vector every ``ceil(10 / LANES)`` cycles, and the target of 3 cycles holds at four or five lanes. The statement of work estimated about 50,000 placed cells, and the plan derived the floorplan from about 9,500 scan flip-flops and 40,500 other cells. The first synthesis at four lanes gave 91,182 cells, and a lane costs about 3,500, so three lanes would give about 88,000 and five about 95,000 (``runs/r01_sizing.rst``). No setting of the lever comes near the estimate, and three lanes would miss the throughput target, so ``LANES`` is 4 and the planned size is corrected to about 89,000 synthesized and 97,000 placed cells. The design is neither padded nor cut to move the count.
+
+The table gives the placed standard cells of run I after the clock tree (``4_cts.odb``, ``make unit-cells``), by unit. Cells that the flow adds are counted apart from the units. The six SRAMs (7,724.6 um²) are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um²)
+   * - Ingest (both streams)
+     - 2,360
+     - 444.1
+   * - Sequencer and precoder
+     - 22,178
+     - 2,877.9
+   * - Signal averager
+     - 2,134
+     - 255.3
+   * - Lane 0
+     - 5,555
+     - 788.1
+   * - Lane 1
+     - 5,504
+     - 782.8
+   * - Lane 2
+     - 4,944
+     - 682.3
+   * - Lane 3
+     - 4,955
+     - 683.6
+   * - Lane preload and operand registers
+     - 1,491
+     - 297.4
+   * - Write-back
+     - 1,202
+     - 109.7
+   * - SINR front end
+     - 20,104
+     - 2,586.7
+   * - Record queue and egress
+     - 4,858
+     - 848.3
+   * - Ring and configuration
+     - 9,182
+     - 1,737.4
+   * - Top level (reset synchronizers and glue)
+     - 121
+     - 11.7
+   * - Clock tree
+     - 356
+     - 108.4
+   * - Repair and hold buffers
+     - 6,958
+     - 573.7
+   * - Scan port buffers and lockup latch
+     - 49
+     - 3.7
+   * - Tie cells
+     - 30
+     - 1.3
+   * - Taps
+     - 5,626
+     - 164.1
+   * - Total
+     - 97,607
+     - 12,956.6
+
+The estimate undercounted the precoder and the SINR front end most. Together they hold 42,000 cells, against about 16,100 and 21,600 at the first synthesis. The ring and the core's active table hold a 1,185-bit shift register with its update register, every register has a synchronous reset, and every register group has a clock gate. The count is inside the ceiling of 100,000 cells in the sign-off limits. Area recovery, for example dropping the reset of datapath registers, is not part of release 1.0.

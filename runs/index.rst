@@ -130,3 +130,42 @@ Run H used RTL commit 7be4c2a and the flow of commit cef5f5a (scan stitch and re
      - see the sign-off
      - none
      - 23,229 violations after the first pass, 2,450 after the second
+
+Run I
+-----
+
+Run I used RTL commit 7be4c2a and the flow of commit d9a5d6c (fixed outline, clock tree around cloned clock gates, repair margins, global-route layer adjustments), in ``build/flow`` at eight threads. The stage figures are the flow's own, with parasitics estimated from placement up to the tree and from global routing after it. The clock tree was chosen from three trees built on run I's placement (``runs/r07_clock_tree_rebuild.rst``), and routing and the ECO attempt are in ``runs/r08_routing_and_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - Hold WNS (ps)
+     - Buffers added
+     - Other figures
+   * - Floorplan
+     - not run
+     - not run
+     - none
+     - fixed die 246.24 x 164.16 um, 51.97% of the core on the scan netlist
+   * - Placement timing repair
+     - met
+     - met, ideal clocks
+     - see the log
+     - 12,060 scan flops in 24 chains of 502 or 503, one lockup latch
+   * - Clock tree with balance and repair
+     - +0.08
+     - +4.9 at a 5 ps margin
+     - 1,773 hold, 39 ungated leaf, 2 port balance
+     - 810 clock gates (562 clones), 230 clock buffers, 849 leaf groups in the restitched chains
+   * - Global route with repair
+     - +0.03
+     - met at a 5 ps margin
+     - 183 hold
+     - no overflow, 20.3% of the derated resources, 670,597 um
+   * - Detailed route
+     - +0.8 extracted (flow's constraints)
+     - -8.9 extracted, SRAM data inputs at FF
+     - none
+     - 47 minutes, 16,575 violations after the first pass, none at the end, 517,683 um
