@@ -169,3 +169,8 @@ Run I used RTL commit 7be4c2a and the flow of commit d9a5d6c (fixed outline, clo
      - -8.9 extracted, SRAM data inputs at FF
      - none
      - 47 minutes, 16,575 violations after the first pass, none at the end, 517,683 um
+   * - Sign-off (``signoff run``, both modes, SS, TT and FF)
+     - -2.3 on 1 endpoint, mode func
+     - -3.5 at SS on 2 scan inputs, -8.9 at FF on 84 SRAM data inputs
+     - none
+     - SIGNOFF FAIL, 25 checks pass, slack open, DRC and LVS pass (``runs/excerpts/i_signoff.txt``)
