@@ -268,4 +268,4 @@ The check fails when the spread over the ``clk`` port registers of the functiona
 Checking the floorplan
 ----------------------
 
-``make check-floorplan`` reads the placed database and the settings in ``flow/config.mk`` and checks the outline and margins, the start utilization on the floorplan database, the SRAM places, orientations, halos and order, that no cell lies in a halo, the edge and layer of every pin, the signal and supply layers, and the reserved M7 tracks with every M7 via landing. It prints one line per check and ends with the number passed and failed. ``make check-floorplan-fault`` moves ``ce_tvalid`` to the east edge in a copy of the placed database and passes only if the check then fails on that pin. ``make flow-ci`` runs the flow to global placement and both checks on its result.
+``make check-floorplan`` reads the placed database and the settings in ``flow/*.mk`` and checks that the die is exactly the fixed outline with its margins, reports the utilization that the outline gives the scan netlist on the floorplan database (and fails above 60%), and checks the SRAM places, orientations, halos and order, that no cell lies in a halo, the edge and layer of every pin, the signal and supply layers, and the reserved M7 tracks with every M7 via landing. It prints one line per check and ends with the number passed and failed. ``make check-floorplan-fault`` moves ``ce_tvalid`` to the east edge in one copy of the placed database and widens the die by one site in another, and passes only if the check then fails on that pin and on the outline. ``make flow-ci`` runs the flow to global placement and both checks on its result.
