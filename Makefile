@@ -35,7 +35,6 @@ GLOBAL_PLACE_INPUTS := flow/place.mk flow/global_place_post.tcl flow/scan_stitch
 PLACE_INPUTS := flow/place.mk flow/global_connect.tcl flow/resize_pre.tcl flow/design_rules.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_gates.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/scan_reorder.tcl flow/design_rules.tcl
 ROUTE_INPUTS := flow/route.mk flow/global_connect.tcl flow/global_route_pre.tcl flow/design_rules.tcl
-ROUTE_ECO_INPUTS := $(ROUTE_INPUTS) flow/route_eco.tcl
 FINISH_INPUTS := flow/finish.mk flow/final_report_pre.tcl
 
 # Rerun a stage only when the content of its inputs changed.
@@ -91,7 +90,7 @@ grt: cts
 	$(call run_stage,grt,cts,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-5_1_grt)
 
 route: grt
-	$(call run_stage,route,grt,$(ROUTE_ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_eco.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_stage,route,grt,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 finish: route
 	$(call run_stage,finish,route,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

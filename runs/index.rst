@@ -174,3 +174,5 @@ Run I used RTL commit 7be4c2a and the flow of commit d9a5d6c (fixed outline, clo
      - -3.5 at SS on 2 scan inputs, -8.9 at FF on 84 SRAM data inputs
      - none
      - SIGNOFF FAIL, 25 checks pass, slack open, DRC and LVS pass (``runs/excerpts/i_signoff.txt``)
+
+Run J repeated run I from its global route with the post-route repair inside the routing step (commit ecc11b1). Its first detailed route matched run I's, and after the repair and a second detailed route the flow's report gave setup -5.7 ps and hold -11.6 ps, worse than run I, so the repair was taken out of the flow again (``runs/r08_routing_and_eco.rst``). Run J was not judged by ``signoff``.

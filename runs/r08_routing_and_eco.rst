@@ -50,7 +50,7 @@ M7 is still almost empty. Its free tracks are two in three, and every stacked po
 Post-route ECO
 --------------
 
-``flow/eco.tcl`` (``make eco``) reads the routed database, extracts it with the platform's extraction rules, reads the SPEF at both corners, and repairs design rules, setup and hold against the flow's constraints. Before the repair, with extracted wires:
+The post-route repair was first written as a stage of its own (``flow/eco.tcl``, ``make eco``, commit d9a5d6c). It reads the routed database, extracts it with the platform's extraction rules, reads the SPEF at both corners, and repairs design rules, setup and hold against the flow's constraints. Before the repair, with extracted wires:
 
 ::
 
@@ -62,7 +62,19 @@ Post-route ECO
 
 The repair put 6 buffers on 7 nets, resized 3 cells for setup (margin 5 ps) and added 211 hold buffers, which brought hold to +3.0 ps (margin 3 ps). Legalization moved cells by 209 um in all, and 646 nets had to be routed again.
 
-The incremental detailed route failed twice, and the ECO is therefore not part of ``make finish`` yet. In the first attempt global routing wrote guides for all 866,256 segments, and the detailed router routed every net again over its own wires: 858,318 violations at 40% of its first pass and 1,363,765 at 60%, at 37 GB. In the second it kept guides on the 646 touched nets only (4,851 guides), and still reported 858,372 violations at 30% of the first pass. Both runs were stopped. The detailed router appears not to take the wires of a database routed in another session as the nets' own, and the next attempt runs the repair in the routing step's own session, after its detailed route, as the flow's antenna repair does.
+The incremental detailed route of that stage failed twice. In the first attempt global routing wrote guides for all 866,256 segments, and the detailed router routed every net again over its own wires: 858,318 violations at 40% of its first pass and 1,363,765 at 60%, at 37 GB. In the second it kept guides on the 646 touched nets only (4,851 guides), and still reported 858,372 violations at 30% of the first pass. Both runs were stopped. The detailed router appears not to take the wires of a database routed in another session as the nets' own.
+
+Run J then ran the same repair inside the routing step's own session, after its detailed route, as the flow's antenna repair does (``flow/route_eco.tcl`` as ``POST_DETAIL_ROUTE_TCL``, commit ecc11b1, from run I's global route). Its first detailed route repeated run I's exactly (16,575 violations after the first pass, none after the fifth). The repair made the same changes (6 buffers, 3 resizes, 211 hold buffers, 646 nets). The second detailed route assigned tracks to every wire again (393,752 vertical and 280,255 horizontal) and took five passes (1,256, 25, 15, 3 and 3 violations, then none). The route stage took 88 minutes in all. The flow's own report on the new extraction was worse than before the repair:
+
+::
+
+   ECO after:
+   worst slack max -5.7
+   worst slack min -11.6
+   u_engine/u_precoder/cophase_real[18]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1181.89 1187.64   -5.75 (VIOLATED)
+   u_res_ram/u_sram/wd_in[9] (fakeram_256x128)  266.55  254.92  -11.63 (VIOLATED)
+
+The second route laid the nets anew, so the repair's figures no longer held, and the SRAM data inputs lost more hold than the 211 buffers had gained. The in-session ECO was therefore taken out of the flow again, and run I stays the routed result. A post-route repair that keeps the routing needs a router that leaves untouched nets as they are, which neither attempt found. The SRAM input hold can instead be met before detailed routing, with more hold margin at those pins only, since the extracted wires there were 14 ps faster than the global-route estimate.
 
 Wire estimates against extraction
 ---------------------------------
