@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, and again later from the plan and the requirements alone. Each row below is a fault shown with a concrete case, the fix that the specification carries, and the test or run that covers it. Bench runs are named as the testbench names them (``test=errors`` and so on).
+The plan was reviewed against the statement of work before design work began, and again later from the plan and the requirements alone. Its revised sections on the floorplan, the clock tree and scan, and sizing were reviewed once more in the same way (rows R17 to R24). Each row below is a fault shown with a concrete case, the fix that the specification carries, and the test or run that covers it. Bench runs are named as the testbench names them (``test=errors`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,43 @@ The plan was reviewed against the statement of work before design work began, an
      - medium
      - The engine copies the slot's settings into a working register when it selects a resource, one subband ahead, and the update register is copied into the active table whenever a request arrives.
      - ``test=workload`` (the vector interval figure), ``test=ring``
+   * - R17
+     - The revised plan corrects the size to about 97,000 placed cells, but 91,182 synthesized cells at the plan's own ratio of 1.09 give about 99,400 placed, 0.6% under 100,000, with SRAM hold buffers of up to five an input still to come.
+     - high
+     - The count is measured, not assumed. Run I placed 92,549 cells by the sign-off's count (98,175 with taps), with 1,773 hold buffers after the tree at a 5 ps margin, and the specification's section "Sizing" gives the count by unit.
+     - The sign-off's size check and ``make unit-cells`` on every routed run
+   * - R18
+     - The sizing rule said to set ``LANES`` nearest 50,000 cells, which picks three lanes, whose 4 cycles a vector fail the 3.0 target.
+     - low
+     - The specification's section "Sizing" states that three lanes miss the throughput target, so ``LANES`` is 4.
+     - ``test=workload`` (``FIGURE vector_interval``)
+   * - R19
+     - The power grid was sized from the SRAMs' 34 mW alone. With about 10 to 15 mW of logic on top, a grid that just met 3% at 34 mW would reach about 4%.
+     - medium
+     - The grid was sized with margin. Run I drops 0.81% on VDD and 0.76% on VSS at 64.3 mW with the sustained workload's activity.
+     - The sign-off's IR and power checks on every routed run
+   * - R20
+     - Clones of one gate sit on different branches, so a direct register-to-register copy between them (an accumulator into its write-back shadow) or a scan link between them needs hold of the skew plus 8 ps, and chains stitched before the tree cannot follow the clones.
+     - medium
+     - The chains are stitched again leaf by leaf after the tree, and hold is repaired after the tree and after global routing in both modes' paths. Run I still misses hold by 3.5 ps at one scan input after routing.
+     - Hold in both modes at SS and FF in the sign-off (listed in ``signoff/pending`` while it misses)
+   * - R21
+     - Scaling every zone by the die's growth gives the output-memory zone about 4,150 um² for a SINR front end of about 2,930 um², which would spill into the lanes or the egress zone.
+     - medium
+     - The zones are not scaled. The SRAMs keep their places against the edges and the lanes zone takes the rest of the fixed core (92.3 um). The SINR front end fills the band above the covariance SRAMs and the east side down to the south edge.
+     - ``make check-floorplan`` (zones) and the layout picture of each routed run
+   * - R22
+     - A utilization check against 52% with no stated netlist fails on the placed design, which holds about 54% after placement and repair.
+     - low
+     - The check judges the scan netlist on the floorplan database (51.97% in run I, failing above 60%) and only reports the placed figure.
+     - ``make check-floorplan`` in CI
+   * - R23
+     - The plan's "about 43% larger" compared the die with the estimated core. Core against core it is 37%.
+     - low
+     - The floorplan guide states 37% for the core.
+     - None needed
+   * - R24
+     - The timing budget allowed 20 ps of skew while the tree's target for the port registers is 30 ps, which takes 6 ps more of the 750 ps of logic.
+     - low
+     - Sign-off times every path with propagated clocks, so the budget is only a guide. Run I's port registers spread 31.8 ps at SS.
+     - Setup in the sign-off, ``make clock-report``
