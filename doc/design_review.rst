@@ -105,7 +105,7 @@ The plan was reviewed against the statement of work before design work began, an
    * - R19
      - The power grid was sized from the SRAMs' 34 mW alone. With about 10 to 15 mW of logic on top, a grid that just met 3% at 34 mW would reach about 4%.
      - medium
-     - The grid was sized with margin. Run I drops 0.81% on VDD and 0.76% on VSS at 64.3 mW with the sustained workload's activity.
+     - The drop is measured on the routed design rather than assumed. Run I drops 0.81% on VDD and 0.76% on VSS at 64.3 mW with the sustained workload's activity, well inside 3%.
      - The sign-off's IR and power checks on every routed run
    * - R20
      - Clones of one gate sit on different branches, so a direct register-to-register copy between them (an accumulator into its write-back shadow) or a scan link between them needs hold of the skew plus 8 ps, and chains stitched before the tree cannot follow the clones.
