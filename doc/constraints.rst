@@ -1,7 +1,7 @@
 Galena-IME constraints
 ======================
 
-The timing constraints of ``galena_ime`` live in ``constraints/``. Times are in ps and capacitances in fF, the units of the ASAP7 Liberty files. Each mode has its own file, which creates the clocks, sets the case analysis and then reads the common part. The flow reads a file of its own.
+The timing constraints of ``galena_ime`` live in ``constraints/``. Times are in ps and capacitances in fF, the units of the ASAP7 Liberty files. Each mode has its own file, which creates the clocks, sets the case analysis and then reads the common part. The flow reads ``flow.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ Every clock has 28 ps of setup and 8 ps of hold uncertainty. Cell and net delays
 Ports
 -----
 
-Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF. Port delays count from the mean clock arrival at the registers. Before the clock tree is built that is the ideal clock edge, and afterwards ``at_mean_arrival`` picks the register nearest the mean as the reference pin, so you must source ``common.sdc`` again once the tree is in place.
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF. Port delays count from the mean clock arrival at the registers. Before the clock tree is built that is the ideal clock edge, and afterwards ``at_mean_arrival`` (a command of the sign-off installation, sourced from ``/opt/signoff/sdc.tcl``) picks the register nearest the mean as the reference pin, so you must source ``common.sdc`` again once the tree is in place.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +90,6 @@ In mode ``func`` the clocks are asynchronous. The paths from ``ring_clk`` to ``c
 Flow constraints
 ----------------
 
-``flow.sdc`` times the clocks of ``func`` but sets no case analysis on ``scan_en`` and ``test_mode``, so that repair in the flow sees both sides of every scan and reset multiplexer. Both pins change only between shift and capture, so a ``set_max_delay`` of one shift period (10,000 ps) from them keeps the flow from timing them as ``clk`` inputs into ``ring_clk`` registers and ``ring_out``. The crossings have no hold check here either, because the scan flops take no data input in mode ``shift``. Keeping it asked the tree's repair for hold buffers on 9,142 crossing and scan endpoints. The scan ports of the ``ring_clk`` chains are bounded by half the shift period, as in mode ``func``. The synthesis clock period is taken from the first ``-period`` in this file.
+``flow.sdc`` times the clocks of ``func`` but sets no case analysis on ``scan_en`` and ``test_mode``, so that repair in the flow sees both sides of every scan and reset multiplexer. Both pins change only between shift and capture, so a ``set_max_delay`` of one shift period (10,000 ps) from them keeps the flow from timing them as ``clk`` inputs into ``ring_clk`` registers and ``ring_out``. The crossings have no hold check here either, because the scan flops take no data input in mode ``shift``. The scan ports of the ``ring_clk`` chains are bounded by half the shift period, as in mode ``func``. The synthesis clock period is taken from the first ``-period`` in this file.
 
 The constraints name only ports, the two clocks and the SRAM library cells (``fakeram_*``), so they do not depend on instance names in the RTL.

@@ -93,7 +93,7 @@ The plan was reviewed against the statement of work before design work began, an
      - The engine copies the slot's settings into a working register when it selects a resource, one subband ahead, and the update register is copied into the active table whenever a request arrives.
      - ``test=workload`` (the vector interval figure), ``test=ring``
    * - R17
-     - The revised plan corrects the size to about 97,000 placed cells, but 91,182 synthesized cells at the plan's own ratio of 1.09 give about 99,400 placed, 0.6% under 100,000, with SRAM hold buffers of up to five an input still to come.
+     - The revised plan corrects the size to about 97,000 placed cells, but 91,182 synthesized cells at the plan's ratio of 1.09 give about 99,400 placed, 0.6% under 100,000, with SRAM hold buffers of up to five an input still to come.
      - high
      - The count is measured, not assumed. Run I placed 92,549 cells by the sign-off's count (98,175 with taps), with 1,773 hold buffers after the tree at a 5 ps margin, and the specification's section "Sizing" gives the count by unit.
      - The sign-off's size check and ``make unit-cells`` on every routed run
@@ -110,7 +110,7 @@ The plan was reviewed against the statement of work before design work began, an
    * - R20
      - Clones of one gate sit on different branches, so a direct register-to-register copy between them (an accumulator into its write-back shadow) or a scan link between them needs hold of the skew plus 8 ps, and chains stitched before the tree cannot follow the clones.
      - medium
-     - The chains are stitched again leaf by leaf after the tree, and hold is repaired after the tree and after global routing in both modes' paths. Run I still misses hold by 3.5 ps at one scan input after routing.
+     - The chains are stitched again leaf by leaf after the tree, and hold is repaired after the tree and after global routing in both modes' paths. After routing, run I still misses hold by 3.5 ps at two endpoints behind ``scan_in[17]`` at the slow corner, and by 8.9 ps at 84 SRAM data inputs at the fast corner.
      - Hold in both modes at SS and FF in the sign-off (listed in ``signoff/pending`` while it misses)
    * - R21
      - Scaling every zone by the die's growth gives the output-memory zone about 4,150 um² for a SINR front end of about 2,930 um², which would spill into the lanes or the egress zone.
@@ -120,13 +120,13 @@ The plan was reviewed against the statement of work before design work began, an
    * - R22
      - A utilization check against 52% with no stated netlist fails on the placed design, which holds about 54% after placement and repair.
      - low
-     - The check judges the scan netlist on the floorplan database (51.97% in run I, failing above 60%) and only reports the placed figure.
+     - The check judges the scan netlist on the floorplan database (51.98% in run I by the check, 51.97% in the floorplan step's report, failing above 60%) and only reports the placed figure.
      - ``make check-floorplan`` in CI
    * - R23
      - The plan's "about 43% larger" compared the die with the estimated core. Core against core it is 37%.
      - low
-     - The floorplan guide states 37% for the core.
-     - None needed
+     - The Galena-IME floorplan, section "Die size", states 37% for the core.
+     - Not applicable (a wording fault)
    * - R24
      - The timing budget allowed 20 ps of skew while the tree's target for the port registers is 30 ps, which takes 6 ps more of the 750 ps of logic.
      - low

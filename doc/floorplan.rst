@@ -8,7 +8,7 @@ Die size
 
 The outline was fixed at RTL freeze at 246.24 x 164.16 um (40,422.8 um²), with a core margin of 2.16 um on every side (eight rows, and 45 M4 tracks), so the core is 241.92 x 159.84 um (38,668.5 um²). The width is 4,560 sites of 0.054 um and the height 608 rows of 0.27 um. ``flow/floorplan.mk`` sets the outline (``DIE_WIDTH``, ``DIE_HEIGHT``), and the flow no longer derives it from the netlist.
 
-The outline came from the scan netlist at freeze: the core holds the cells and the SRAMs at 52% utilization when every ``DFFHQNx`` flip-flop is counted at the area of its ``SDFHx`` twin (0.3645 um² in place of 0.2916 um² at drive 1). The floorplan step reports that figure at every run. In run I it is 51.97% (12,066 flip-flops, 12,373 um² of cells and 7,725 um² of SRAM). The architecture plan's estimate of about 7,000 um² of cells would have given a die of 211.41 x 140.94 um, and the core is about 37% larger in area because the cells are (see the specification, section "Sizing").
+The outline came from the scan netlist at freeze: the core holds the cells and the SRAMs at 52% utilization when every ``DFFHQNx`` flip-flop is counted at the area of its ``SDFHx`` twin (0.3645 um² in place of 0.2916 um² at drive 1). The floorplan step reports that figure at every run. In run I it is 51.97% (12,066 flip-flops, 12,373 um² of cells and 7,725 um² of SRAM). The step counts the plain flip-flops of the netlist before the scan swap, the plain flops inside the reset synchronizers among them, so its count is above the 12,060 scan flops of the chains. The first estimate of about 7,000 um² of cells would have given a die of 211.41 x 140.94 um, and the core is about 37% larger in area because the cells are (see the specification, section "Sizing").
 
 Zones
 -----
@@ -35,7 +35,7 @@ Zones
      - 20.00
      - Result records and port registers
 
-The input zone is a 2 um halo, three 16.72 um SRAMs, the 12 um channel and a second halo. The output zone is two SRAMs, the channel and two halos. The lanes take what remains of the fixed core, 92.30 um from 82.33 to 174.63 um (the floorplan step's own report in run I). The flow stops if the lanes zone comes out under 40 um.
+The input zone is a 2 um halo, three 16.72 um SRAMs, the 12 um channel and a second halo. The output zone is two SRAMs, the channel and two halos. The lanes take what remains of the fixed core, 92.30 um from 82.33 to 174.63 um (the floorplan step's report in run I). The flow stops if the lanes zone comes out under 40 um.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ Power grid
      - 21.6
      - mesh, and the block's supply pins
 
-VDD and VSS straps alternate at half the pitch. An M5 strap is 0.12 um wide because that is the narrowest width through which pdngen can build the stacked via to M8. Each strap is centred on an M7 track with ``k`` mod 3 equal to 0, and the pitch of 5.76 um is 90 tracks, so every strap stays on such a track. The stacked via from M5 to M8 is one column wide, which makes every M7 landing exactly one track wide on a track that the block owns, beside and never on a reserved track. Its cuts are 78 nm apart, to keep the V6 spacing.
+VDD and VSS straps alternate at half the pitch. An M5 strap is 0.12 um wide because that is the narrowest width through which pdngen can build the stacked via to M8. Each strap is centred on an M7 track with ``k`` mod 3 equal to 0, and the pitch of 5.76 um is 90 tracks, so every strap stays on such a track. The stacked via from M5 to M8 is one column wide, so each M7 landing is one track wide, on a track that the block owns. Its cuts are 78 nm apart, to keep the V6 spacing.
 
 The static drop limit is 3% of the supply on each rail, which is 21 mV at the typical corner of 0.7 V. Each 256x128 SRAM is taken at 6 mW (6.1 uA/um² over its area) and the 256x64 at 4 mW (8.1 uA/um²). Both are estimates. To cover the logic without a power figure, the grid is sized for a uniform 8 uA/um², the density of the smaller SRAM, over the whole core. The drop then adds up from the cell to an M9 pin as follows, with the kit's sheet resistances (M1 1.268, M2 0.832, M5 0.463, M8 and M9 0.401 ohm per square) and via resistances (V2 and V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm per cut).
 
@@ -189,14 +189,14 @@ The static drop limit is 3% of the supply on each rail, which is 21 mV at the ty
      -
      - 4.77
 
-The block's own drop is therefore about 0.7% of the supply, and the rest of the 3% is left to the level above, whose drop adds to it. Inside each SRAM the current reaches the M5 straps through its 110 M4 supply strips, about 27 uA per V4 cut, which adds 0.3 mV. The pitches of M8 and M9 cost no signal tracks. The M5 straps take 6 of every 120 M5 tracks, and this is what keeps their pitch at 5.76 um rather than finer.
+The drop inside the block is therefore about 0.7% of the supply (run I measured 0.81% on VDD), and the rest of the 3% is left to the level above, whose drop adds to it. Inside each SRAM the current reaches the M5 straps through its 110 M4 supply strips, about 27 uA per V4 cut, which adds 0.3 mV. The pitches of M8 and M9 cost no signal tracks. The M5 straps take 6 of every 120 M5 tracks, and this is what keeps their pitch at 5.76 um rather than finer.
 
 Scan chains
 -----------
 
-Every flop outside the two reset synchronizers is a scan flop. After floorplan, ``flow/scan_swap.tcl`` replaces each plain flop by its SDFH twin in place, with the scan input on the flop's own data net until the chains exist. After global placement, ``flow/scan_stitch.tcl`` stitches 24 chains by location, with a BUFx2 on every scan port. It sorts the ring_clk flops and then the clk flops along bands that run east and west in turn, and cuts that order into 24 chains whose lengths differ by one flop at most.
+Every flop outside the two reset synchronizers is a scan flop. After floorplan, ``flow/scan_swap.tcl`` replaces each plain flop by its SDFH twin in place, with the scan input on the flop's data net until the chains exist. After global placement, ``flow/scan_stitch.tcl`` stitches 24 chains by location, with a BUFx2 on every scan port. It sorts the ring_clk flops and then the clk flops along bands that run east and west in turn, and cuts that order into 24 chains whose lengths differ by one flop at most.
 
-Once the clock tree is built, ``flow/scan_reorder.tcl`` restitches the chains leaf by leaf. Flops on one leaf net of the tree have almost no skew between them, so a chain takes the flops of one leaf in a row and passes to another branch only once per leaf. Chains stitched by location alone changed branch at nearly every hop and needed about 8,000 hold buffers, against about 3,200 after the restitch (``runs/r05_clock_tree_and_scan_order.rst``). The leaves are ordered by their centres in the same bands, the ring_clk leaves first, so that exactly one chain passes from ring_clk to clk. A DLLx1 lockup latch is placed there on the ring_clk flop's clock, which holds the data for half a cycle. A chain never ends on a synchronizer's first stage, because that stage must drive nothing but the second.
+Once the clock tree is built, ``flow/scan_reorder.tcl`` restitches the chains leaf by leaf. Flops on one leaf net of the tree have almost no skew between them, so a chain takes the flops of one leaf in a row and passes to another branch only once per leaf. Chains stitched by location alone changed branch at nearly every hop and needed about 8,000 hold buffers, against about 3,200 after the restitch (run record "Clock tree balance and scan order"). The leaves are ordered by their centres in the same bands, the ring_clk leaves first, so that one chain alone passes from ring_clk to clk. A DLLx1 lockup latch is placed there on the ring_clk flop's clock, which holds the data for half a cycle. No chain ends on a synchronizer's first stage, because that stage must drive nothing but the second.
 
 The SDFH flops have only an inverting output, so each stage inverts the shifted data. ``scan_in[i]`` drives the first flop of chain ``i`` and ``scan_out[i]`` is driven by its last flop. In mode shift, ``scan_en`` and ``test_mode`` are held at 1, the clock gates pass the clock, the reset synchronizers are bypassed and both clocks run from the tester at 10 ns in phase.
 
@@ -243,7 +243,7 @@ The chain count trades shift time against scan pins and wires. For a given numbe
      - 64
      - 128
 
-The block could carry either alternative. On the south edge 66 scan and test pins would still be 1.4 um apart under the lanes zone, against an M5 track pitch of 0.048 um. Each chain adds two nets between its port buffers on the south edge and its first and last flops, each at most about 330 um long, so eight more chains add at most about 5.3 mm of wire, under 1% of the 671 mm that global routing laid in run I. The cost lies at the modem level, which routes the scan data nets of both copies to its test access. Every flop shifts in every cycle whatever the count, so the shift power stays about the same, while the switching a pattern grows with the chain length.
+The block could carry either alternative. On the south edge 66 scan and test pins would still be 1.4 um apart under the lanes zone, against an M5 track pitch of 0.048 um. Each chain adds two nets between its port buffers on the south edge and its first and last flops, each at most about 330 um long, so eight more chains add at most about 5.3 mm of wire, under 1% of the 671 mm that global routing laid in run I. The cost lies at the modem level, which routes the scan data nets of both copies to its test access. Every flop shifts in every cycle whatever the count, so the shift power stays about the same, while the switching per pattern grows with the chain length.
 
 Clock tree
 ----------
@@ -259,7 +259,7 @@ The SRAM clock pins are taken off the clk net before the tree is built (``flow/c
 Clock tree report
 -----------------
 
-``make clock-report`` reports the clock tree of ``CLOCK_DB`` (``4_cts.odb`` by default) in mode ``func``. Each corner runs in its own OpenROAD session with only that corner's Liberty loaded. The session sets ``::clock_tree_built``, reads ``constraints/func.sdc`` and propagates both clocks. When you give ``CLOCK_SPEF_SLOW`` and ``CLOCK_SPEF_FAST`` (or ``CLOCK_SPEF`` for both), the parasitics are read from them. Otherwise they are estimated from placement, and the report says which source was used. The arrival at a clock pin is taken midway between early and late, as it is for the port budgets.
+``make clock-report`` reports the clock tree of ``CLOCK_DB`` (``4_cts.odb`` by default) in mode ``func``. Each corner runs in a separate OpenROAD session with only that corner's Liberty loaded. The session sets ``::clock_tree_built``, reads ``constraints/func.sdc`` and propagates both clocks. When you give ``CLOCK_SPEF_SLOW`` and ``CLOCK_SPEF_FAST`` (or ``CLOCK_SPEF`` for both), the parasitics are read from them. Otherwise they are estimated from placement, and the report says which source was used. The arrival at a clock pin is taken midway between early and late, as it is for the port budgets.
 
 The report is written to ``build/checks/clock/clock_report.txt``. For each clock and corner it lists the minimum, mean and maximum insertion delay at the registers and at the SRAM clock pins. A port register captures an input port or launches an output port with no register in between. Clock and reset ports are left out, and so are ``scan_en`` and ``test_mode`` because ``func`` holds them constant. For each interface the report gives the number of port registers and the spread of their arrival. The spread over all ``clk`` registers is shown beside the setup skew from ``report_clock_skew``. Note that the latter includes uncertainty and derates, and it also counts the clock pins of the clock gates.
 
@@ -268,4 +268,4 @@ The check fails when the spread over the ``clk`` port registers of the functiona
 Checking the floorplan
 ----------------------
 
-``make check-floorplan`` reads the placed database and the settings in ``flow/*.mk`` and checks that the die is exactly the fixed outline with its margins, reports the utilization that the outline gives the scan netlist on the floorplan database (and fails above 60%), and checks the SRAM places, orientations, halos and order, that no cell lies in a halo, the edge and layer of every pin, the signal and supply layers, and the reserved M7 tracks with every M7 via landing. It prints one line per check and ends with the number passed and failed. ``make check-floorplan-fault`` moves ``ce_tvalid`` to the east edge in one copy of the placed database and widens the die by one site in another, and passes only if the check then fails on that pin and on the outline. ``make flow-ci`` runs the flow to global placement and both checks on its result.
+``make check-floorplan`` reads the placed database and the settings in ``flow/*.mk`` and checks that the die matches the fixed outline with its margins, reports the utilization that the outline gives the scan netlist on the floorplan database (and fails above 60%), and checks the SRAM places, orientations, halos and order, that no cell lies in a halo, the edge and layer of every pin, the signal and supply layers, and the reserved M7 tracks with every M7 via landing. It prints one line per check and ends with the number passed and failed. ``make check-floorplan-fault`` moves ``ce_tvalid`` to the east edge in one copy of the placed database and widens the die by one site in another, and passes only if the check then fails on that pin and on the outline. ``make flow-ci`` runs the flow to global placement and both checks on its result.

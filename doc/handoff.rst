@@ -31,7 +31,7 @@ The hand-off views describe the routed ``galena_ime`` block to the level that pl
 Building the views
 ------------------
 
-Run ``make views`` from the root of the repository once the flow has written ``6_final.odb``. Each step is an OpenROAD session of its own on two threads, and the steps run one after another in this order: parasitics, abstract with netlist and pin order, constraints, and one timing model per corner. Every step writes its log into ``build/views/logs/``, and a failed step stops the target. The outputs of an earlier run are removed first, so that a failed run never leaves old views behind.
+Run ``make views`` from the root of the repository once the flow has written ``6_final.odb``. Each step is a separate OpenROAD session on two threads, and the steps run one after another in this order: parasitics, abstract with netlist and pin order, constraints, and one timing model per corner. Every step writes its log into ``build/views/logs/``, and a failed step stops the target. The outputs of an earlier run are removed first, so that a failed run leaves no old views behind.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Abstract and reserved M7 tracks
 
 The modem routes its sample buses across the block on one third of the M7 tracks. M7 tracks run north to south at ``x = 0.016 + 0.064 k`` um from the west edge of the die, and every track with ``k`` mod 3 equal to 2 is reserved over a width of 0.032 um centred on the track. The block has no pin, wire or via on these tracks, and the abstract shows them free. The rule is the one in the Galena-IME floorplan, section "Routing layers and reserved tracks".
 
-``write_abstract_lef`` has two ways of writing obstructions, and only one of them leaves the tracks free:
+``write_abstract_lef`` writes obstructions in one of three ways, and only one of them leaves the tracks free:
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +70,9 @@ The modem routes its sample buses across the block on one third of the M7 tracks
    * - ``-bloat_factor 0``
      - every shape as it is in the database: cell shapes, wires, via landings and supply straps
 
-The views use ``-bloat_factor 0``, which also writes every cell's M1 shapes and the threshold implant layers (about 90 MB). ``scripts/views_compact_lef.py`` then covers M1 to M6 with one obstruction each, 0.5 um inside the die edge so that the edge pins on M4 and M5 stay reachable, and leaves out the implant layers. It keeps the real shapes of V6, M7, V7, M8, V8 and M9 (``VIEWS_COVERED_LAYERS`` and ``VIEWS_REAL_LAYERS`` in ``views.mk``). Your router therefore sees the block's real M7: signal wires on the two owned tracks of every three, and the landings of the power via stacks, each one track wide on a track with ``k`` mod 3 equal to 0. The unmerged abstract stays beside it as ``galena_ime_shapes.lef``.
+The views use ``-bloat_factor 0``, which also writes every cell's M1 shapes and the threshold implant layers (135 MB in run I). ``scripts/views_compact_lef.py`` then covers M1 to M6 with one obstruction each, 0.5 um inside the die edge so that the edge pins on M4 and M5 stay reachable, and leaves out the implant layers. It keeps the real shapes of V6, M7, V7, M8, V8 and M9 (``VIEWS_COVERED_LAYERS`` and ``VIEWS_REAL_LAYERS`` in ``views.mk``). Your router therefore sees the block's real M7: signal wires on the two owned tracks of every three, and the landings of the power via stacks, each one track wide on a track with ``k`` mod 3 equal to 0. The unmerged abstract stays beside it as ``galena_ime_shapes.lef``.
 
-The flow keeps its own router off the reserved tracks with one M7 routing obstruction per track, one track wide over the whole die height. These are no metal of the block, but the stock abstract writes each of them into OBS. ``scripts/write_views.tcl`` therefore deletes them from its own session before it writes the abstract, and leaves the database untouched. It deletes only obstructions that are exactly one track wide, span the die height and sit on a reserved track. Any other obstruction is kept, and the check below reports it if it lies on a reserved track.
+The flow keeps its router off the reserved tracks with one M7 routing obstruction per track, one track wide over the whole die height. These are no metal of the block, but the stock abstract writes each of them into OBS. ``scripts/write_views.tcl`` therefore deletes them in its session before it writes the abstract, and leaves the database untouched. It deletes only obstructions that are one track wide, span the die height and sit on a reserved track. Any other obstruction is kept, and the check below reports it if it lies on a reserved track.
 
 Pins
 ----
@@ -118,7 +118,7 @@ Timing models
      - ASAP7 FF, LVT and SLVT (``BC_NLDM_LIB_FILES``)
      - 0.77 V, 0 C
 
-Each model is written by ``write_timing_model`` in an OpenROAD session that loads only its own corner. With several corners in one session, the fast model takes the slow clock-to-output times, which would hide hold misses at your level. Each session reads the database, the SPEF of its corner and ``build/views/model.sdc``. The library is named ``galena_ime_<corner>`` and its cell ``galena_ime``.
+Each model is written by ``write_timing_model`` in an OpenROAD session that loads only that corner. With several corners in one session, the fast model takes the slow clock-to-output times, which would hide hold misses at your level. Each session reads the database, the SPEF of its corner and ``build/views/model.sdc``. The library is named ``galena_ime_<corner>`` and its cell ``galena_ime``.
 
 ``model.sdc`` is ``galena_ime.sdc`` without its ``set_driving_cell`` commands, and ``scripts/views_model_sdc.py`` derives it on every run. Left in, the driving cell of the clock port would be counted into every arc of the model. ``write_timing_model`` itself sets aside the port delays, the output loads and the derates, and it leaves the clock uncertainty out of the arcs. The models therefore carry neither the OCV derate nor the SRAM derate of the constraints, and no clock uncertainty. Apply your own derates and uncertainty at your level.
 
@@ -131,12 +131,12 @@ Netlist and parasitics
 
 ``galena_ime.v`` is the flat netlist of the routed block. It has no supply pins, so its port list is the signal port list of the RTL, and you can simulate it or compare it against the RTL as it is. Cells without a signal pin (taps, fillers and decaps) are left out. At your level, ``VDD`` and ``VSS`` connect to the block by name, through the supply pins of the abstract.
 
-The parasitics are extracted by OpenRCX with the platform's extraction rules (``RCX_RULES``). These rules hold a single process corner, so ``galena_ime_typical.spef`` and ``galena_ime_fast.spef`` are copies of ``galena_ime_slow.spef``. A file per corner is still written, so that each timing model and each check reads the parasitics of its own corner.
+The parasitics are extracted by OpenRCX with the platform's extraction rules (``RCX_RULES``). These rules hold a single process corner, so ``galena_ime_typical.spef`` and ``galena_ime_fast.spef`` are copies of ``galena_ime_slow.spef``. A file per corner is still written, so that each timing model and each check reads the parasitics of its corner.
 
 Constraints
 -----------
 
-``galena_ime.sdc`` is ``constraints/func.sdc`` as read in a slow-corner session after the parasitics, with the Tcl variable ``::clock_tree_built`` set to 1, and written back by ``write_sdc``. The clocks are propagated, and every port delay names as ``-reference_pin`` the clock pin of the register nearest the mean clock arrival at the slow corner. The file is plain SDC and sources no other script. Because the reference pins lie inside the block, the file constrains the block's own netlist with its SPEF, not your level.
+``galena_ime.sdc`` is ``constraints/func.sdc`` as read in a slow-corner session after the parasitics, with the Tcl variable ``::clock_tree_built`` set to 1, and written back by ``write_sdc``. The clocks are propagated, and every port delay names as ``-reference_pin`` the clock pin of the register nearest the mean clock arrival at the slow corner. The file is plain SDC and sources no other script. Because the reference pins lie inside the block, the file constrains the block's netlist with its SPEF, not your level.
 
 Checking the views
 ------------------

@@ -121,7 +121,7 @@ Power
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's grid and its only supply pins. They run north to south over the core, 1.6 um wide, VDD and VSS in turn every 10.8 um (``flow/pdn.tcl``). Connect your grid to every strap. The pin order file lists them with the type ``power`` or ``ground`` and the edge ``area``.
 
-The specification's static drop limit is 3% of the supply on each rail, 21 mV at the typical corner of 0.7 V. It covers the block and the modem level together, because their drops add. The grid was sized for about 0.7% in the block (Galena-IME floorplan, section "Power grid"). The measured drop is taken at the typical corner with the activity of the testbench's sustained workload. It rests on the specification's SRAM figures (6 mW for each 256x128, 4 mW for the 256x64) and on SRAM models with a typical view only, so the drop and the power are estimates.
+The specification's static drop limit is 3% of the supply on each rail, 21 mV at the typical corner of 0.7 V. It covers the block and the modem level together, because their drops add. The grid was sized for about 0.7% in the block (Galena-IME floorplan, section "Power grid"). The measured drop is taken at the typical corner with the activity of the testbench's sustained workload. It rests on the statement of work's SRAM estimates (6 mW for each 256x128, 4 mW for the 256x64) and on SRAM models with a typical view only, so the drop and the power are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +145,9 @@ The specification's static drop limit is 3% of the supply on each rail, 21 mV at
    * - Power of one copy, sustained workload, typical corner
      - Run I
    * - Total
-     - 64.3 mW (run I), an estimate
+     - 64.3 mW, an estimate
    * - Six SRAMs
-     - 51.9 mW (run I), an estimate
+     - 51.9 mW, an estimate
 
 Clocks
 ------
@@ -290,7 +290,7 @@ Known weak points
 The design is not signed off. ``signoff/pending`` lists every miss of the sign-off run with its figure, and the README gives the targets against the measured results. The points that bear on integration are these:
 
 * In run I, ``scan_in[17]`` missed hold by 3.5 ps at a minimum input delay of 0 in both modes at the slow corner. Until a routed hold repair closes it, give that pin some hold margin on your side.
-* In run I the ``clk`` port registers spread over 31.8 ps at the slow corner, against the plan's 30 ps (each interface alone 23.7 to 25.3 ps). Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other. The sign-off's own port-register check passes.
+* In run I the ``clk`` port registers spread over 31.8 ps at the slow corner, against the specification's 30 ps (each interface alone 23.7 to 25.3 ps). Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other. The sign-off's port-register check passes (35.8 ps from the mean against 47 ps).
 * No mode times a capture cycle across the clocks. Hold between ``ring_clk`` and ``clk`` registers is cut in both modes, because the clocks are asynchronous in ``func`` and the scan flops take no data in ``shift``. Pulse only one of the two clocks in a capture cycle, or mask the flops that capture from the other clock.
 * The SRAM models have a typical view only, so every timing arc through an SRAM, the static drop and the power are estimates.
 * The timing models leave out the block's OCV derate and clock uncertainty, which you apply at your level (Galena-IME hand-off views, section "Timing models").

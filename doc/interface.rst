@@ -152,7 +152,7 @@ All stream ports are sampled on the rising edge of ``clk``. The ring ports are s
      - clk
      - Scan chain outputs, low in the RTL until the chains are stitched
 
-Every stream follows AXI4-Stream: a beat transfers at a rising ``clk`` edge at which both ``tvalid`` and ``tready`` are high. The block never makes ``ce_tready``, ``cim_tready`` or ``rec_tvalid`` depend combinationally on an input, and ``rec_tdata``, ``rec_tlast`` are held while ``rec_tvalid`` is high and ``rec_tready`` low. Sources may assert ``tvalid`` whenever they like and must hold a beat until it is taken.
+Every stream follows AXI4-Stream. ``ce_tready``, ``cim_tready`` and ``rec_tvalid`` do not depend combinationally on any input, and ``rec_tdata``, ``rec_tlast`` are held while ``rec_tvalid`` is high and ``rec_tready`` low. Sources may assert ``tvalid`` whenever they like and must hold a beat until it is taken.
 
 Channel-estimate packets
 ------------------------
@@ -179,7 +179,7 @@ One packet carries the port channel estimates of one CSI-RS resource, for one to
    * - ``6:3``
      - Resource sequence number (0 to 15, counting up by one a resource and wrapping)
 
-``ce_tuser`` is read on the first beat of a packet only. A packet is accepted when its ``ce_tlast`` comes on beat 64, 128, 192 or 256. Any other packet is dropped whole and counts once in ``ce_dropped``: a ``ce_tlast`` on another beat, or no ``ce_tlast`` by beat 256. Beats after the 256th are taken and thrown away until ``ce_tlast``. A dropped packet produces no record and frees its buffer.
+``ce_tuser`` is read on the first beat of a packet only. A packet is accepted when its ``ce_tlast`` comes on beat 64, 128, 192 or 256. A packet with ``ce_tlast`` on any other beat, or with no ``ce_tlast`` by beat 256, is dropped whole and counts once in ``ce_dropped``. Beats after the 256th are taken and thrown away until ``ce_tlast``. A dropped packet produces no record and frees its buffer.
 
 The block has two packet buffers, filled in turn. ``ce_tready`` stays low while neither is free, so a source that is ahead of the engine waits. A buffer is free again in the cycle after the engine has read the last PRB of its resource.
 
@@ -239,7 +239,7 @@ Records are paired with subbands by tag, not by order. A subband's key is its 4-
    * - queue empty
      - The engine waits.
 
-The outcome therefore depends only on the order of each stream, not on their timing. A lost or dropped packet on either stream costs the affected subbands and nothing after them. Sources must keep the two streams within 8 resources of each other, so that ``d`` is read correctly.
+The outcome therefore depends only on the order of each stream, not on their timing. A lost or dropped packet on either stream costs the affected subbands and nothing after them. Sources must keep the two streams fewer than 8 resources apart, so that ``d`` is read correctly.
 
 Result records
 --------------
@@ -286,7 +286,7 @@ Each subband that runs produces one record of nine 64-bit beats, with ``rec_tlas
      - 63:0
      - Quadratic form, two's complement
 
-The record queue between the accumulators and the output holds 102 records. While the sink holds ``rec_tready`` low, the engine goes on until the queue is full, then admits no new subband. Nothing is lost: the input streams see ``ce_tready`` and ``cim_tready`` fall once the packet buffers and the residual queue are full.
+The record queue between the accumulators and the output holds 102 records. While the sink holds ``rec_tready`` low, the engine goes on until the queue is full, then admits no new subband. Nothing is lost, because the input streams see ``ce_tready`` and ``cim_tready`` fall once the packet buffers and the residual queue are full.
 
 Register ring
 -------------
@@ -309,7 +309,7 @@ The ring is a 1,185-bit shift register with an update register of the same lengt
 
 ``ring_out`` is shift register bit 0, so you write a configuration by shifting its bit 0 in first and its bit 1,184 last, and you read the status word bit 0 first, right after a capture. ``ring_update`` acts on the value before the edge, so it can share an edge with ``ring_shift`` or ``ring_capture``.
 
-A request is pending from the edge that raises it until the core has acknowledged it and the acknowledgement has come back through the synchronizers, which takes about three ``ring_clk`` cycles once the core has copied. The core copies the update register into its active table at most a few ``clk`` cycles after it sees the request. Then every resource that the engine selects later uses the new table. The engine selects a resource when the previous resource's last subband starts or is skipped, or, with the engine idle, as soon as the resource's packet is complete. A resource therefore always runs with one configuration.
+A request is pending from the edge that raises it until the core has acknowledged it and the acknowledgement has come back through the synchronizers, which takes about three ``ring_clk`` cycles once the core has copied. The core copies the update register into its active table at most a few ``clk`` cycles after it sees the request. Then every resource that the engine selects later uses the new table. The engine selects a resource when the previous resource's last subband starts or is skipped, or, with the engine idle, as soon as the resource's packet is complete. A resource therefore runs with one configuration from start to end.
 
 .. list-table:: Configuration layout (shift and update register)
    :header-rows: 1

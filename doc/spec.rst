@@ -3,7 +3,7 @@ Galena-IME specification
 
 Galena-IME is the NZP-CSI-RS interference measurement engine of a 5G NR handset modem. For every CSI-RS resource and 16-PRB subband it regenerates each configured interferer's effective channel from the stored port channel estimates, accumulates the four-antenna interference-plus-noise covariance on top of the CSI-IM residual, normalizes the result, and forms the signal power and the quadratic form that the L1-SINR and CQI calculation needs. It is one hard macro, ``galena_ime``, on ASAP7 at 1.0625 GHz (941 ps) at the slow corner (SS, 0.63 V, 100 C). The modem places two copies, one per carrier group.
 
-The ports, stream formats, ring registers and every outcome that you can see from outside are in the Galena-IME interface document. This document gives the arithmetic, the schedule, the memories, the clocks and resets, and the sizes and margins behind the implementation.
+The ports, stream formats, ring registers and every outcome that you can see from outside are in the Galena-IME interface document.
 
 Data flow
 ---------
@@ -58,7 +58,7 @@ The ten entries are numbered as in the residual record: entry 0 to 3 are ``R00``
 * real: ``Re g[i] * Re g[k] + Im g[i] * Im g[k]``,
 * imaginary: ``Im g[i] * Re g[k] - Re g[i] * Im g[k]``.
 
-A diagonal entry has only its real part. Each value is a 40-bit accumulator. At a subband's first interferer vector it becomes ``sat40(preload + product)``, where the preload is the value of the subband's residual record. At every later interferer vector it becomes ``sat40(accumulator + product)``. Saturation applies at every step, so the order of the vectors matters once a value saturates: it is PRB 0 to 15, and within a PRB hypothesis 1 to ``n``. The serving vector adds nothing to the covariance.
+A diagonal entry has only its real part. Each value is a 40-bit accumulator. At a subband's first interferer vector it becomes ``sat40(preload + product)``, where the preload is the value of the subband's residual record. At every later interferer vector it becomes ``sat40(accumulator + product)``. Saturation applies at every step, so the order of the vectors matters once a value saturates. Vectors are taken in PRB order 0 to 15, and within a PRB in hypothesis order 1 to ``n``. The serving vector adds nothing to the covariance.
 
 Signal channel sum
 ~~~~~~~~~~~~~~~~~~
@@ -142,7 +142,7 @@ A subband is admitted only when
 * the write-back shadows are empty,
 * fewer than 102 records are in the record queue.
 
-The next resource is selected when the current resource's last subband is admitted or skipped, or when its packet completes with the engine idle, and only while ``enable`` is 1. At selection the engine copies the slot's interferer count and its nine hypotheses from the active table into its own working register, so that the next resource's residual record can be fetched while the current one finishes. A slot with ``n`` = 0 drops the resource at this point. The residual fetch can therefore work one subband ahead across a resource boundary.
+The next resource is selected when the current resource's last subband is admitted or skipped, or when its packet completes with the engine idle, and only while ``enable`` is 1. At selection the engine copies the slot's interferer count and its nine hypotheses from the active table into a working register, so that the next resource's residual record can be fetched while the current one finishes. A slot with ``n`` = 0 drops the resource at this point. The residual fetch can therefore work one subband ahead across a resource boundary.
 
 Accumulator control
 ~~~~~~~~~~~~~~~~~~~
@@ -164,7 +164,7 @@ Every memory is single-port, with one cycle of read latency. The platform's mode
    * - ``u_ce_ram0``, ``u_ce_ram1``
      - 256 x 128
      - One resource each, beat ``b`` at address ``b``
-     - Ingest or precoder, never both
+     - Ingest or precoder, not both at once
    * - ``u_res_ram``
      - 256 x 128
      - Residual queue, slot ``k`` (0 to 50) at addresses ``5k`` to ``5k + 4``
@@ -201,9 +201,11 @@ Clocks, resets and modes
 
 Both clocks have 28 ps of setup and 8 ps of hold uncertainty, with 5% on-chip variation. In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift`` both are 1, and the two clocks are timed as one synchronous pair.
 
+The ``clk`` registers that capture or launch the ``ce_``, ``cim_`` and ``rec_`` ports must lie within 30 ps of each other in clock arrival, at the slow and at the fast corner.
+
 Each reset pin is asserted asynchronously into a two-flop synchronizer in its own domain, and the synchronizer's output passes through two more plain flip-flops. Their output is the domain's internal reset, which asserts and releases only on clock edges. It drives every synchronous reset, every clock gate's enable, and the gating of ``ce_tready``, ``cim_tready`` and ``rec_tvalid``. Because the internal reset is a register, a reset of this block never changes a handshake signal between clock edges, and a neighbour on ``clk`` can sample it safely. Every register but the synchronizers resets synchronously, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` makes the internal reset follow the pin directly.
 
-Configuration crosses from the ring to the core as the update register, which is held still while the request is pending. The core sees the request through a two-flop synchronizer and copies the register in one cycle. The acknowledge crosses back through a two-flop synchronizer. The ring's acknowledge synchronizer has no reset, so that after a ring reset it shows the core's real acknowledge and a new request is never raised on a stale one. The status word crosses the other way in the same manner: the core freezes a copy of its counters in a holding register, raises an acknowledge, and the ring loads the copy once the synchronized acknowledge arrives.
+Configuration crosses from the ring to the core as the update register, which is held still while the request is pending. The core sees the request through a two-flop synchronizer and copies the register in one cycle. The acknowledge crosses back through a two-flop synchronizer. The ring's acknowledge synchronizer has no reset, so that after a ring reset it shows the core's real acknowledge and a new request is not raised on a stale one. The status word crosses the other way in the same manner. The core freezes a copy of its counters in a holding register, raises an acknowledge, and the ring loads the copy once the synchronized acknowledge arrives.
 
 Clock gates are ICG cells behind a wrapper, placed on every register group that has an enable. Their test enable is ``scan_en``, and their enable includes the domain's internal reset, so a gated group still takes its reset.
 
@@ -262,12 +264,12 @@ Power is measured at the typical corner on the routed design with its extracted 
    * - Total
      - 64.3
 
-The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to each SRAM's own figure from its typical-only Liberty view, which leaves about 17.9 mW for the latter. The static drop of the same run was 0.81% on VDD (5.67 mV) and 0.76% on VSS (5.34 mV), against 3% on each rail.
+The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to the figure from each SRAM's typical-only Liberty view, which leaves about 17.9 mW for the latter. The static drop of the same run was 0.81% on VDD (5.67 mV) and 0.76% on VSS (5.34 mV), against 3% on each rail.
 
 Sizing
 ------
 
-``LANES`` is the size lever, allowed from 3 to 5. It also sets the throughput, one interferer vector every ``ceil(10 / LANES)`` cycles, and the target of 3 cycles holds at four or five lanes. The statement of work estimated about 50,000 placed cells, and the plan derived the floorplan from about 9,500 scan flip-flops and 40,500 other cells. The first synthesis at four lanes gave 91,182 cells, and a lane costs about 3,500, so three lanes would give about 88,000 and five about 95,000 (``runs/r01_sizing.rst``). No setting of the lever comes near the estimate, and three lanes would miss the throughput target, so ``LANES`` is 4 and the planned size is corrected to about 89,000 synthesized and 97,000 placed cells. The design is neither padded nor cut to move the count.
+``LANES`` is the size lever, allowed from 3 to 5. It also sets the throughput, one interferer vector every ``ceil(10 / LANES)`` cycles, and the target of 3 cycles holds at four or five lanes. The statement of work estimated about 50,000 placed cells, and the first floorplan was derived from about 9,500 scan flip-flops and 40,500 other cells. The first synthesis at four lanes gave 91,182 cells, and a lane costs about 3,500, so three lanes would give about 88,000 and five about 95,000 (run record "Sizing at the first synthesis and placement"). No setting of the lever comes near the estimate, and three lanes would miss the throughput target, so ``LANES`` is 4 and the planned size is corrected to about 89,000 synthesized and 97,000 placed cells. The design is neither padded nor cut to move the count.
 
 The table gives the placed standard cells of run I after the clock tree (``4_cts.odb``, ``make unit-cells``), by unit. Cells that the flow adds are counted apart from the units. The six SRAMs (7,724.6 um²) are not counted.
 
@@ -335,4 +337,4 @@ The table gives the placed standard cells of run I after the clock tree (``4_cts
      - 97,607
      - 12,956.6
 
-The estimate undercounted the precoder and the SINR front end most. Together they hold 42,000 cells, against about 16,100 and 21,600 at the first synthesis. The ring and the core's active table hold a 1,185-bit shift register with its update register, every register has a synchronous reset, and every register group has a clock gate. The count is inside the ceiling of 100,000 cells in the sign-off limits. Area recovery, for example dropping the reset of datapath registers, is not part of release 1.0.
+The estimate undercounted the precoder and the SINR front end most. Together they hold about 42,300 cells, against about 16,100 and 21,600 at the first synthesis. The ring and the core's active table hold a 1,185-bit shift register with its update register, every register has a synchronous reset, and every register group has a clock gate. The sign-off's size check counts 84,031 cells in run I without buffers and ties, against the 100,000 that its limits plan. Area recovery, for example dropping the reset of datapath registers, is not part of release 1.0.

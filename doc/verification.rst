@@ -107,8 +107,13 @@ The testbench does not see when a late subband starts, when a packet buffer is f
 Gate-level checks
 -----------------
 
-Two own simulations run on netlists rather than the RTL, each with Icarus Verilog and the kit's cell models (the LVT and SLVT cells are simulated by their RVT models, whose function is the same).
+Two further simulations run on netlists rather than the RTL, each with Icarus Verilog and the kit's cell models (the LVT and SLVT cells are simulated by their RVT models, whose function is the same).
 
 ``make reset-sim`` drives the synthesized netlist, or with ``RESET_NETLIST`` the final one, through both resets with every register starting unknown, and fails if any control output (``ce_tready``, ``cim_tready``, ``rec_tvalid``, ``rec_tlast`` and ``ring_out``) is unknown after reset. The scan outputs are left out, because they show data flops that no reset clears. ``make reset-sim-fault`` removes the reset of the ``rec_tvalid`` register in a copy and passes only if the check then fails.
 
-``make scan-sim`` traces the 24 scan chains of a netlist from ``scan_in[i]`` to ``scan_out[i]`` and fails on a broken or branching chain, a flop on two chains or on none, or a chain more than 5% from the mean length. It then holds ``scan_en`` and ``test_mode`` at 1, runs both clocks together at 10 ns and shifts a walking pattern and 503 pseudo-random bits through every chain at once. Every scan output must show exactly the bits shifted in, after as many cycles as its chain has flops, inverted once per flop, with no unknown bit. The scan flops and the lockup latch switch 100 ps after the clock edge in this simulation, because the kit's models switch in zero time and a deep clock tree would otherwise let a flop take its neighbour's new value. ``make scan-sim-fault`` swaps two neighbouring flops of chain 7 in one copy and ties the test enable of the ring shift clock gate low in another, and passes only if the check fails on both. CI runs it on the netlist after global placement, and ``make signoff`` on the final netlist.
+``make scan-sim`` traces the 24 scan chains of a netlist from ``scan_in[i]`` to ``scan_out[i]`` and fails on a broken or branching chain, a flop on two chains or on none, or a chain more than 5% from the mean length. It then holds ``scan_en`` and ``test_mode`` at 1, runs both clocks together at 10 ns and shifts a walking pattern and 503 pseudo-random bits through every chain at once. Each scan output must show the bits shifted in, after as many cycles as its chain has flops, inverted once per flop, with no unknown bit. The scan flops and the lockup latch switch 100 ps after the clock edge in this simulation, because the kit's models switch in zero time and a deep clock tree would otherwise let a flop take its neighbour's new value. ``make scan-sim-fault`` swaps two neighbouring flops of chain 7 in one copy and ties the test enable of the ring shift clock gate low in another, and passes only if the check fails on both. CI runs it on the netlist after global placement, and ``make signoff`` on the final netlist.
+
+Results of run I
+----------------
+
+In the sign-off of run I the 11 testbench runs passed on the RTL, and again on the synthesized and the final netlist, each from three seeds and from an all-ones start. Coverage reached 915 of 915 lines and 306 of 306 branches. The mutation check caught 30 of 30 mutants and 20 of 20 control mutants. By its rule it set aside 22 drawn mutants without proof and drew others in their place, because each of them changed only an SRAM's idle pins, unused reads or word order, or scan mode. ``make scan-sim`` and ``make reset-sim`` passed on the final netlist of the same run.

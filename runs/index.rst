@@ -1,7 +1,7 @@
 Runs
 ====
 
-Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes with the flow of the repository, at the slow corner for setup, with estimated parasitics and ideal clocks (no clock tree yet). Run H is the first run through the scan chains, the clock tree, routing and the GDS, and its own table follows the first. WNS and TNS are the detailed-placement report's, before the placement timing-repair stage unless the stage column says otherwise. Hold, routing overflow and DRC are not measured before the clock tree and routing. Area is the standard-cell area that the resizer reports.
+Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes with the flow of the repository, at the slow corner for setup, with estimated parasitics and ideal clocks (no clock tree yet). Run H is the first run through the scan chains, the clock tree, routing and the GDS, and runs I and J follow it. Runs H and I each have a table of their stages below the first. For runs A to G, WNS and TNS are the detailed-placement report's, before the placement timing-repair stage unless the stage column says otherwise. Hold, routing overflow and DRC are not measured before the clock tree and routing. Area is the design area that the resizer reports, which includes the six SRAMs (7,724.6 um²).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - not run
      - not run
      - 19,967
-     - r02
+     - "Precoder lookup in the co-phasing stage"
    * - B
      - 463595b
      - detailed placement
@@ -35,7 +35,7 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - not run
      - not run
      - 19,913
-     - r02, r03
+     - "Precoder lookup in the co-phasing stage", "SRAM read and PRB register paths"
    * - C
      - 10bd01b
      - detailed placement
@@ -45,7 +45,7 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - not run
      - not run
      - 20,538
-     - r01, r03
+     - "Sizing at the first synthesis and placement", "SRAM read and PRB register paths"
    * - D
      - 3725d02
      - detailed placement
@@ -55,7 +55,7 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - not run
      - not run
      - not kept
-     - r03
+     - "SRAM read and PRB register paths"
    * - E
      - 5820b70
      - detailed placement
@@ -65,7 +65,7 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - 15.3 at global placement (0.24% of tiles)
      - not run
      - 20,134
-     - r03, r04
+     - "SRAM read and PRB register paths", "Adders behind the SRAM output"
    * - F
      - b13a660
      - detailed placement
@@ -75,7 +75,7 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - not run
      - not run
      - 20,174
-     - r04
+     - "Adders behind the SRAM output"
    * - G
      - 7be4c2a
      - detailed placement
@@ -85,7 +85,7 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - not run
      - not run
      - 20,149
-     - r04
+     - "Adders behind the SRAM output"
    * - G
      - 7be4c2a
      - placement timing repair
@@ -95,12 +95,44 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - not run
      - not run
      - 20,149 before repair
-     - r04
+     - "Adders behind the SRAM output"
+   * - H
+     - 7be4c2a
+     - routed, sign-off
+     - -33.4
+     - -0.42
+     - -6.2 ps at SS (``scan_in[15]``), -0.44 ps at FF (2 SRAM data inputs)
+     - none
+     - 0 router violations
+     - 13,611.7
+     - "Clock tree balance and scan order", "First sign-off of the routed block"
+   * - I
+     - 7be4c2a
+     - routed, sign-off
+     - -2.3
+     - -0.002
+     - -8.9 ps at FF (84 SRAM data inputs), -3.5 ps at SS (2 endpoints behind ``scan_in[17]``)
+     - none
+     - 0 router violations
+     - 12,869.5
+     - "Clock tree rebuilt around the clock gates", "Routing layers and the post-route ECO"
+   * - J
+     - 7be4c2a
+     - routed, flow report only
+     - -5.7
+     - not recorded
+     - -11.6 ps (SRAM data input)
+     - none (global route of run I)
+     - 0 router violations
+     - not recorded
+     - "Routing layers and the post-route ECO"
+
+For runs H and I the WNS, TNS and hold columns give the sign-off's worst figures over both modes and all three corners. Run H's come from the timing rerun with the scan-port bound in ``constraints/func.sdc``, and run J's from the flow's report on its extracted wires. The area of runs H and I is the sign-off's standard-cell area, which leaves out the SRAMs.
 
 Run H
 -----
 
-Run H used RTL commit 7be4c2a and the flow of commit cef5f5a (scan stitch and restitch, clock tree balance, routing and finishing), in ``build/flow-h`` at eight threads. The figures of each stage are the flow's own, with parasitics estimated from placement up to the tree and from global routing after it. The sign-off figures of the routed design are in the README and ``runs/r06_first_signoff.rst``.
+Run H used RTL commit 7be4c2a and the flow of commit cef5f5a (scan stitch and restitch, clock tree balance, routing and finishing), in ``build/flow-h`` at eight threads. The figures of each stage are the flow's, with parasitics estimated from placement up to the tree and from global routing after it. The sign-off figures of run H are in the record "First sign-off of the routed block".
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +166,7 @@ Run H used RTL commit 7be4c2a and the flow of commit cef5f5a (scan stitch and re
 Run I
 -----
 
-Run I used RTL commit 7be4c2a and the flow of commit d9a5d6c (fixed outline, clock tree around cloned clock gates, repair margins, global-route layer adjustments), in ``build/flow`` at eight threads. The stage figures are the flow's own, with parasitics estimated from placement up to the tree and from global routing after it. The clock tree was chosen from three trees built on run I's placement (``runs/r07_clock_tree_rebuild.rst``), and routing and the ECO attempt are in ``runs/r08_routing_and_eco.rst``.
+Run I used RTL commit 7be4c2a and the flow of commit d9a5d6c (fixed outline, clock tree around cloned clock gates, repair margins, global-route layer adjustments), in ``build/flow`` at eight threads. The stage figures are the flow's, with parasitics estimated from placement up to the tree and from global routing after it. The clock tree was chosen from three trees built on run I's placement (record "Clock tree rebuilt around the clock gates"), and routing and the ECO attempt are in the record "Routing layers and the post-route ECO".
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +184,7 @@ Run I used RTL commit 7be4c2a and the flow of commit d9a5d6c (fixed outline, clo
    * - Placement timing repair
      - met
      - met, ideal clocks
-     - see the log
+     - 10 hold, 2 setup (53 removed)
      - 12,060 scan flops in 24 chains of 502 or 503, one lockup latch
    * - Clock tree with balance and repair
      - +0.08
@@ -168,11 +200,11 @@ Run I used RTL commit 7be4c2a and the flow of commit d9a5d6c (fixed outline, clo
      - +0.8 extracted (flow's constraints)
      - -8.9 extracted, SRAM data inputs at FF
      - none
-     - 47 minutes, 16,575 violations after the first pass, none at the end, 517,683 um
+     - 47 minutes, 16,575 violations after the first pass, none at the end, 517,683 um by the router (517,446 um by the sign-off)
    * - Sign-off (``signoff run``, both modes, SS, TT and FF)
      - -2.3 on 1 endpoint, mode func
-     - -3.5 at SS on 2 scan inputs, -8.9 at FF on 84 SRAM data inputs
+     - -3.5 at SS on 2 endpoints behind ``scan_in[17]``, -8.9 at FF on 84 SRAM data inputs
      - none
-     - SIGNOFF FAIL, 25 checks pass, slack open, DRC and LVS pass (``runs/excerpts/i_signoff.txt``)
+     - SIGNOFF FAIL, 25 checks pass, slack open, DRC (85 of 425 windows) and LVS (no device extraction) pass (``runs/excerpts/i_signoff.txt``)
 
-Run J repeated run I from its global route with the post-route repair inside the routing step (commit ecc11b1). Its first detailed route matched run I's, and after the repair and a second detailed route the flow's report gave setup -5.7 ps and hold -11.6 ps, worse than run I, so the repair was taken out of the flow again (``runs/r08_routing_and_eco.rst``). Run J was not judged by ``signoff``.
+Run J repeated run I from its global route with the post-route repair inside the routing step (commit ecc11b1). Its first detailed route matched run I's, and after the repair and a second detailed route the flow's report gave setup -5.7 ps and hold -11.6 ps, worse than run I, so the repair was taken out of the flow again (record "Routing layers and the post-route ECO"). Run J was not judged by ``signoff``.

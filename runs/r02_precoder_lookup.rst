@@ -15,7 +15,7 @@ Run A was the first placement of the full RTL. Setup at the slow corner missed b
 
 The path ran from the read pipeline's port index through the sequencer's configuration-bank select, which returned the hypothesis's port phases, into the phase muxes of the co-phasing adders. About 440 ps of control came ahead of the adder.
 
-The fix registers the lookup a cycle ahead: the slot of the next cycle is decoded from the read pipeline and the stepper's next state, and its phases, amplitude and PRB half are registered. The adders then start from flops. Latency and schedule did not change, and every bench run passed.
+The fix registers the lookup a cycle ahead. The slot of the next cycle is decoded from the read pipeline and the stepper's next state, and its phases, amplitude and PRB half are registered. The adders then start from flops. Latency and schedule did not change, and every bench run passed.
 
 .. list-table::
    :header-rows: 1
@@ -31,4 +31,4 @@ The fix registers the lookup a cycle ahead: the slot of the next cycle is decode
    * - B, after
      - -148
      - -11.2
-     - see r03
+     - see the record "SRAM read and PRB register paths"

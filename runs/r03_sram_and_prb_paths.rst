@@ -10,9 +10,9 @@ Run B, with the lookup registered, still missed by 148 ps. The worst path now ca
     239.8 ^ u_ce_ram0/u_sram/rd_out[96] (fakeram_256x128)
    -147.7   slack (VIOLATED)
 
-The first hypothesis's sum is now split over the two SRAM reads that feed it: ports 0 to 2 are added while port 2 leaves the SRAM, and port 3 is added in the next cycle. Each SRAM output then feeds one rotation and one adder. The phases of hypothesis 1 are looked up at the read of port 2. The first accumulator update stays at edge 8.
+The first hypothesis's sum is now split over the two SRAM reads that feed it. Ports 0 to 2 are added while port 2 leaves the SRAM, and port 3 is added in the next cycle. Each SRAM output then feeds one rotation and one adder. The phases of hypothesis 1 are looked up at the read of port 2. The first accumulator update stays at edge 8.
 
-Run C then missed by 144 ps on another path: the select between the two PRB register halves, whose control fans out to 512 adder inputs through 340 ps of buffers.
+Run C then missed by 144 ps on another path, the select between the two PRB register halves, whose control fans out to 512 adder inputs through 340 ps of buffers.
 
 ::
 
@@ -42,4 +42,4 @@ At three and four lanes a PRB's last hypothesis reads the PRB register in the cy
      - -86
      - -8.5
 
-Run D met the select but still missed by 86 ps on the first hypothesis's three-input add behind the SRAM output (240 ps of access, then a 19-bit carry chain of 735 ps in all). The sum is now split over the three reads of ports 1 to 3: ports 0 and 1 are added while port 1 leaves the SRAM, port 2 in the next cycle and port 3 in the one after. Hypothesis 1 has its own lookup port into the configuration banks, because at five lanes the shared port is busy in the cycle of the port 1 read. Every bench run passed, and the first update stays at edge 8.
+Run D met the select but still missed by 86 ps on the first hypothesis's three-input add behind the SRAM output (240 ps of access, then a 19-bit carry chain of 735 ps in all). The sum is now split over the three reads of ports 1 to 3. Ports 0 and 1 are added while port 1 leaves the SRAM, port 2 in the next cycle and port 3 in the one after. Hypothesis 1 has a separate lookup port into the configuration banks, because at five lanes the shared port is busy in the cycle of the port 1 read. Every bench run passed, and the first update stays at edge 8.

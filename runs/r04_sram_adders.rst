@@ -11,7 +11,7 @@ Run E spread the first hypothesis's co-phasing sum over the three SRAM reads of 
     958.4 ^ u_engine/u_precoder/_36820_/Y (AOI21x1_ASAP7_75t_SL)
     -81.9   slack (VIOLATED)
 
-Run F returned rotated parts inverted and added the count of negated parts once per sum, from a register. It missed by 94 ps, because synthesis builds each 19-bit add as a ripple chain: the worst path passed fourteen majority cells in a row after the SRAM output.
+Run F returned rotated parts inverted and added the count of negated parts once per sum, from a register. It missed by 94 ps, because synthesis builds each 19-bit add as a ripple chain. The worst path passed fourteen majority cells in a row after the SRAM output.
 
 ::
 
@@ -48,4 +48,4 @@ The three adders behind the SRAM output are now Kogge-Stone adders (``ime_prefix
 
 The repair stage resized 8 cells (7 threshold swaps) for setup and inserted 10 hold buffers on SRAM inputs at the fast corner (worst hold -10 ps on ``u_ce_ram1/u_sram/addr_in[7]`` before, +0.4 ps after). The remaining worst path starts at the registered port phases of the four-input sum (``slot_phases`` through two buffer levels of fan-out 38 and 36) and misses by 0.4 ps. Run G has 89,323 standard cells after synthesis and 87,764 after placement and repair (5,626 tap cells besides), 16.8% of them SLVT. The per-lane accumulate loop has at least 290 ps of setup slack at the slow corner and 58 ps of hold slack at the fast corner. The excerpt in ``runs/excerpts/g_worst_paths.txt`` is copied from the repair stage's report.
 
-Not run: the clock tree, routing and extraction, so every figure here rests on estimated parasitics and ideal clocks, and on the SRAMs' typical-only timing view.
+The clock tree, routing and extraction were not run, so the figures here rest on estimated parasitics and ideal clocks, and on the SRAMs' typical-only timing view.

@@ -50,6 +50,6 @@ Structure, crossings, equivalence with the synthesized netlist and with the RTL,
 
 The worst setup path launches at 430 ps from a register on the ungated tree and captures at 369 ps behind the ``sum_clk`` gate, so 61 ps of skew go against 856 ps of logic. The global-route estimate had met this path, and the extracted wires are 34 ps slower. The slew and clock-slew misses and the hold misses are all of the kind that a repair on the routed database with extracted parasitics removes, and none was run in this pass. The whole run also failed ``constrained``: nine scan ports that start or end the ring_clk chains are timed against clk, so the clock-pair hold cuts reached them (``port_hold``). The hold cuts in ``constraints/func.sdc`` and ``constraints/shift.sdc`` now name the registers of each clock instead of the clocks, so the scan ports keep their hold checks. The timing checks, run again on run H (``--out build/signoff-h-sdc3``), give the same slack with five more hold endpoints, all met, and the early check of CI passes ``constrained`` with it. Every miss that is left stands in ``signoff/pending``.
 
-Own checks on the routed design (``make routed-checks FLOW_WORK=build/flow-h``): the scan shift passes through all 24 chains of the final netlist, the four-state reset simulation passes, 16.12% of the cells are SLVT, the utilization is 55.60% without fill, every routed M7 shape (279) and via landing (6,216) lies off the 1,282 reserved tracks, the abstract shows the reserved tracks free, and the accumulate loop meets setup and hold in all four lanes at both corners. The clock report gives 40.9 ps between the clk port registers at the slow corner and 25.8 ps at the fast corner, against the plan's 30 ps. Each of these checks also failed on its damaged input.
+The project's checks on the routed design (``make routed-checks FLOW_WORK=build/flow-h``): the scan shift passes through all 24 chains of the final netlist, the four-state reset simulation passes, 16.12% of the cells are SLVT, the utilization is 55.60% without fill, every routed M7 shape (279) and via landing (6,216) lies off the 1,282 reserved tracks, the abstract shows the reserved tracks free, and the accumulate loop meets setup and hold in all four lanes at both corners. The clock report gives 40.9 ps between the clk port registers at the slow corner and 25.8 ps at the fast corner, against the specification's 30 ps. Each of these checks also failed on its damaged input.
 
-Not done in this pass: a post-route repair stage (the next step, by ECO on the routed database), a clock slew target for the tree, hold buffers on the scan inputs, and a faster detailed route. The router put 88% of the wire on M2 to M4 and left M7 almost empty (715 um), and global-route adjustments that move wire to M5 and M6 are the first thing to try there.
+Not done in this pass: a post-route repair stage (tried later, see the record "Routing layers and the post-route ECO"), a clock slew target for the tree, hold buffers on the scan inputs, and a faster detailed route. The router put 88% of the wire on M2 to M4 and left M7 almost empty (715 um), and global-route adjustments that move wire to M5 and M6 are the first thing to try there.

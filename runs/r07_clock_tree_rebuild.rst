@@ -3,7 +3,7 @@ Clock tree rebuilt around the clock gates
 
 Run H's worst setup path (-33.4 ps at sign-off) ran from an ungated register behind eight BUFx24 delay buffers to a register behind the ``sum_clk`` gate, and the two clock paths shared no cell. The tree builder had built one tree for the ungated registers and one below each of the 248 clock gates, and balanced them by a chain of delay buffers at the root of the ungated tree. With about 450 ps of insertion delay, the 5% derate then cost about 40 ps on such a path with no reconvergence credit.
 
-Run I builds the tree as the architecture plan, section "Clock tree and scan", now states. ``flow/cts_gates.tcl`` splits each gate's registers into groups of at most 24 in a box of at most 40 um half-perimeter, clones the gate for each further group and places it in the middle of the group. The tree builder then builds only the trees of the two clock ports (``-clk_nets {clk ring_clk}``), whose sinks are the 810 gates and the few ungated registers, and adds no delay buffers (``-no_insertion_delay``). The ungated registers get one buffer per leaf net instead, to make up for the gate delay.
+Run I builds the tree as the Galena-IME floorplan, section "Clock tree", describes it. ``flow/cts_gates.tcl`` splits each gate's registers into groups of at most 24 in a box of at most 40 um half-perimeter, clones the gate for each further group and places it in the middle of the group. The tree builder then builds only the trees of the two clock ports (``-clk_nets {clk ring_clk}``), whose sinks are the 810 gates and the few ungated registers, and adds no delay buffers (``-no_insertion_delay``). The ungated registers get one buffer per leaf net instead, to make up for the gate delay.
 
 Three trees were built on the same placement of run I (``3_6_place_repair_timing.odb``) and compared after the tree step's hook (restitch, balance, setup and hold repair):
 
@@ -40,7 +40,7 @@ The figures come from ``scripts/clock_tree_report.tcl`` in one OpenROAD session 
      - 259 / 286 / 321
      - 189 / 223 / 277
      - 187 / 217 / 258
-   * - Clock cells shared by the ten worst setup paths (of 12 or 13, 8, 7)
+   * - Clock cells shared by launch and capture on the ten worst setup paths (of 12 or 13 clock cells a path in tree H, 8 in tree A, 7 in tree I)
      - 0 on six paths, 7 or 8 on four
      - 0 on every path shown
      - 1 to 5
@@ -61,9 +61,9 @@ The figures come from ``scripts/clock_tree_report.tcl`` in one OpenROAD session 
      - 9,765, hold still -13.2 ps
      - 11,691, hold still -5.1 ps
 
-Tree A shows why latency balancing stays off: the balancer again put delay buffers near the root, and its three worst paths share no clock cell. Tree I's worst paths share one to five of their seven clock cells, and the spread of its insertion delay is the tree builder's own (about 60 ps at the gates' clock pins).
+Tree A shows why latency balancing stays off: the balancer again put delay buffers near the root, and its three worst paths share no clock cell. Tree I's worst paths share one to five of their seven clock cells, and the spread of its insertion delay comes from the tree builder's clustering (about 60 ps at the gates' clock pins).
 
-The hold buffer count follows the margin more than the tree. Most hold checks are scan links, whose slack at the fast corner is about 12 ps less the skew between the two flops, so a margin of 20 ps puts a buffer on nearly every link. The tree step now repairs hold with a margin of 5 ps (``CTS_HOLD_MARGIN``), and the routed design is repaired again against extracted wires. With that margin tree I took 1,773 hold buffers (run H: 5,504 at 10 ps) and met setup (+0.08 ps) and hold (+4.9 ps) in the estimate.
+The hold buffer count follows the margin more than the tree. Most hold checks are scan links, whose slack at the fast corner is about 12 ps less the skew between the two flops, so a margin of 20 ps puts a buffer on nearly every link. The tree step now repairs hold with a margin of 5 ps (``CTS_HOLD_MARGIN``), and hold is repaired again after global routing. With that margin tree I took 1,773 hold buffers (run H: 5,504 at 10 ps) and met setup (+0.08 ps) and hold (+4.9 ps) in the estimate.
 
 The port registers of ``ce_``, ``cim_`` and ``rec_`` spread from 324.2 to 356.7 ps before the balance and from 332.9 to 356.7 ps after it (two BUFx4, each about 27 ps), in the flow's estimate at SS.
 

@@ -50,7 +50,7 @@ M7 is still almost empty. Its free tracks are two in three, and every stacked po
 Post-route ECO
 --------------
 
-The post-route repair was first written as a stage of its own (``flow/eco.tcl``, ``make eco``, commit d9a5d6c). It reads the routed database, extracts it with the platform's extraction rules, reads the SPEF at both corners, and repairs design rules, setup and hold against the flow's constraints. Before the repair, with extracted wires:
+The post-route repair was first written as a separate stage (``flow/eco.tcl`` and ``make eco`` of commit d9a5d6c, since removed). It reads the routed database, extracts it with the platform's extraction rules, reads the SPEF at both corners, and repairs design rules, setup and hold against the flow's constraints. Before the repair, with extracted wires:
 
 ::
 
@@ -62,9 +62,9 @@ The post-route repair was first written as a stage of its own (``flow/eco.tcl``,
 
 The repair put 6 buffers on 7 nets, resized 3 cells for setup (margin 5 ps) and added 211 hold buffers, which brought hold to +3.0 ps (margin 3 ps). Legalization moved cells by 209 um in all, and 646 nets had to be routed again.
 
-The incremental detailed route of that stage failed twice. In the first attempt global routing wrote guides for all 866,256 segments, and the detailed router routed every net again over its own wires: 858,318 violations at 40% of its first pass and 1,363,765 at 60%, at 37 GB. In the second it kept guides on the 646 touched nets only (4,851 guides), and still reported 858,372 violations at 30% of the first pass. Both runs were stopped. The detailed router appears not to take the wires of a database routed in another session as the nets' own.
+The incremental detailed route of that stage failed twice. In the first attempt global routing wrote guides for all 866,256 segments, and the detailed router routed every net again over its existing wires: 858,318 violations at 40% of its first pass and 1,363,765 at 60%, at 37 GB. In the second it kept guides on the 646 touched nets only (4,851 guides), and still reported 858,372 violations at 30% of the first pass. Both runs were stopped. The detailed router appears not to take the wires of a database routed in another session as belonging to those nets.
 
-Run J then ran the same repair inside the routing step's own session, after its detailed route, as the flow's antenna repair does (``flow/route_eco.tcl`` as ``POST_DETAIL_ROUTE_TCL``, commit ecc11b1, from run I's global route). Its first detailed route repeated run I's exactly (16,575 violations after the first pass, none after the fifth). The repair made the same changes (6 buffers, 3 resizes, 211 hold buffers, 646 nets). The second detailed route assigned tracks to every wire again (393,752 vertical and 280,255 horizontal) and took five passes (1,256, 25, 15, 3 and 3 violations, then none). The route stage took 88 minutes in all. The flow's own report on the new extraction was worse than before the repair:
+Run J then ran the same repair inside the routing step's session, after its detailed route, as the flow's antenna repair does (``flow/route_eco.tcl`` as ``POST_DETAIL_ROUTE_TCL``, commit ecc11b1, since removed, from run I's global route). Its first detailed route matched run I's (16,575 violations after the first pass, none after the fifth). The repair made the same changes (6 buffers, 3 resizes, 211 hold buffers, 646 nets). The second detailed route assigned tracks to every wire again (393,752 vertical and 280,255 horizontal) and took five passes (1,256, 25, 15, 3 and 3 violations, then none). The route stage took 88 minutes in all. The flow's report on the new extraction was worse than before the repair:
 
 ::
 
@@ -79,14 +79,15 @@ The second route laid the nets anew, so the repair's figures no longer held, and
 Wire estimates against extraction
 ---------------------------------
 
-``scripts/rc_sample.tcl`` writes the wire capacitance and the slowest driver-to-load wire delay at SS for every tenth signal net of two to 33 pins (9,199 nets), once from the global-route database with the flow's estimate and once from the routed database with the extracted SPEF, and ``scripts/rc_compare.py`` compares them net by net:
+``scripts/rc_sample.tcl`` writes the wire capacitance and the slowest driver-to-load wire delay at SS for every tenth signal net of two to 33 pins (9,199 nets), once from the global-route database with the flow's estimate and once from the routed database with the extracted SPEF, and ``scripts/rc_compare.py`` compares them net by net. Nets whose estimated wire is under 0.5 fF fall in no bin, so the four bins hold 3,469 of the 9,199 nets, and each bin's delay ratio is taken over its nets with more than 1 ps of estimated wire delay:
 
 ::
 
+   rc-compare: 9199 estimated nets, 9199 extracted, 9199 in both
    rc-compare: wire capacitance 10109.8 fF estimated, 7603.4 fF extracted, ratio 0.752
-   rc-compare: estimated wire  0.5 to 2.0 fF:  2437 nets, median capacitance ratio 0.678, median wire delay ratio 0.927
-   rc-compare: estimated wire  2.0 to 5.0 fF:   496 nets, median capacitance ratio 0.819, median wire delay ratio 0.978
-   rc-compare: estimated wire  5.0 to 10.0 fF:   373 nets, median capacitance ratio 0.825, median wire delay ratio 1.000
-   rc-compare: estimated wire 10.0 to inf fF:   163 nets, median capacitance ratio 0.857, median wire delay ratio 0.962
+   rc-compare: estimated wire  0.5 to 2.0 fF:  2437 nets, median capacitance ratio 0.678, median wire delay ratio 0.927 (119 nets over 1 ps)
+   rc-compare: estimated wire  2.0 to 5.0 fF:   496 nets, median capacitance ratio 0.819, median wire delay ratio 0.978 (382 nets over 1 ps)
+   rc-compare: estimated wire  5.0 to 10.0 fF:   373 nets, median capacitance ratio 0.825, median wire delay ratio 1.000 (373 nets over 1 ps)
+   rc-compare: estimated wire 10.0 to inf fF:   163 nets, median capacitance ratio 0.857, median wire delay ratio 0.962 (163 nets over 1 ps)
 
 The estimate overstates wire capacitance by 15 to 30% and gets the wire delay within 8%. Setup agreed: +0.03 ps after the repair at global route, +0.8 ps with the extracted wires. The layer values were left as the platform sets them, because a lower capacitance alone would make the estimate optimistic on wire delay. Hold at the SRAM data inputs at the fast corner did not agree (+5 ps margin met at global route, -8.9 ps extracted), and those pins are where the post-route repair matters.

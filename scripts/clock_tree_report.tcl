@@ -91,5 +91,5 @@ foreach pin [all_registers -clock_pins] {
   if {$slew > $worst} { set worst $slew }
   if {$slew > $::env(CTS_CLOCK_SLEW)} { incr over }
 }
-puts [format "Clock slew: worst %.1f ps at the slow corner, %d pins over %s ps" $worst $over $::env(CTS_CLOCK_SLEW)]
+puts [format "Clock slew: worst %.1f ps at the %s corner, %d pins over %s ps" $worst $corner $over $::env(CTS_CLOCK_SLEW)]
 report_power
