@@ -235,6 +235,12 @@ check-routed-fault:
 	@echo "check-routed-fault: the check failed on the misrouted wire, as it must"
 
 # Run the function checks beside the flow, then hold the placed design to its targets
+# Each check of the placed design reads the global placement or the synthesized netlist and writes files of its own,
+# so they run side by side.
+CI_PLACED_CHECKS := early logic-early scan-sim scan-sim-fault check-routed-fault check-floorplan-fault reset-sim \
+	reset-sim-fault slvt-share slvt-share-fault loop-slack loop-slack-fault
+CI_JOBS := 6
+
 ci:
 	@mkdir -p build
 	@echo "ci: function checks start in the background, log in build/ci-test.log"
@@ -243,21 +249,10 @@ ci:
 	$(MAKE) --no-print-directory flow-ci || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory placed-netlist || status=1; \
-	  echo "ci: scan checks start in the background, log in build/ci-scan.log"; \
-	  { $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PLACED_NETLIST) && \
-	    $(MAKE) --no-print-directory scan-sim-fault SCAN_NETLIST=$(PLACED_NETLIST); } > build/ci-scan.log 2>&1 & scan_pid=$$!; \
-	  $(MAKE) --no-print-directory early || status=1; \
-	  $(MAKE) --no-print-directory logic-early || status=1; \
-	  $(MAKE) --no-print-directory check-routed-fault FINAL_DB=$(GLOBAL_PLACED_DB) || status=1; \
-	  $(MAKE) --no-print-directory check-floorplan-fault PLACED_DB=$(GLOBAL_PLACED_DB) || status=1; \
-	  $(MAKE) --no-print-directory reset-sim || status=1; \
-	  $(MAKE) --no-print-directory reset-sim-fault || status=1; \
-	  $(MAKE) --no-print-directory slvt-share SLVT_DB=$(GLOBAL_PLACED_DB) || status=1; \
-	  $(MAKE) --no-print-directory slvt-share-fault SLVT_DB=$(GLOBAL_PLACED_DB) || status=1; \
-	  $(MAKE) --no-print-directory loop-slack LOOP_DB=$(GLOBAL_PLACED_DB) || status=1; \
-	  $(MAKE) --no-print-directory loop-slack-fault LOOP_DB=$(GLOBAL_PLACED_DB) || status=1; \
-	  if ! wait $$scan_pid; then status=1; fi; \
-	  echo "ci: scan checks"; grep -E "^(PASS|FAIL) scan-sim|scan-sim-fault:" build/ci-scan.log || true; \
+	  echo "ci: checks of the placed design, $(CI_JOBS) at a time: $(CI_PLACED_CHECKS)"; \
+	  $(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target \
+	    FINAL_DB=$(GLOBAL_PLACED_DB) PLACED_DB=$(GLOBAL_PLACED_DB) SLVT_DB=$(GLOBAL_PLACED_DB) \
+	    LOOP_DB=$(GLOBAL_PLACED_DB) SCAN_NETLIST=$(PLACED_NETLIST) $(CI_PLACED_CHECKS) || status=1; \
 	fi; \
 	if ! wait $$test_pid; then status=1; fi; \
 	echo "ci: function checks"; tail -12 build/ci-test.log; \
