@@ -37,7 +37,7 @@ export SUPPLY_LAYERS = M8 M9
 # Reports
 export SKIP_REPORT_METRICS = 1
 
-# Every stage's own settings, each hashed into that stage's key by the project's Makefile
+# Settings by stage, each hashed into its stage's key
 include $(FLOW_DIR)/synth.mk
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk

@@ -68,7 +68,8 @@ if {$ungated_count > 0 && $gated_mean - $ungated_mean > $::env(CTS_BALANCE_FIRST
 # Port register balance
 
 # Delay the early clk port registers toward the latest one
-# The tree builder clocks the gated branches about 50 ps ahead of the ungated leaves. Each round puts one buffer between a leaf net and the early port registers on it, so that the registers that time the ports stay within a few tens of ps.
+# Each round puts one buffer between a leaf net and the early port registers on it, to bring them within the
+# tolerance of the latest one.
 set balance_cell $::env(CTS_BALANCE_BUFFER)
 set balance_tolerance $::env(CTS_BALANCE_TOLERANCE)
 
@@ -108,8 +109,8 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
   if {$target eq ""} { set target $latest }
-  set last [lindex [lsort -real -stride 2 -index 1 $arrivals] end-1]
-  puts [format "Port balance: round %d, %d port registers from %.1f to %.1f ps (%s), target %.1f ps" $round [dict size $arrivals] $earliest $latest $last $target]
+  set latest_register [lindex [lsort -real -stride 2 -index 1 $arrivals] end-1]
+  puts [format "Port balance: round %d, %d port registers from %.1f to %.1f ps (%s), target %.1f ps" $round [dict size $arrivals] $earliest $latest $latest_register $target]
   if {$target - $earliest <= $balance_tolerance} break
 
   # Group the early registers by clock net
@@ -159,3 +160,40 @@ for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   puts [format "Port balance: %d buffers added, each about %.1f ps" $inserted $buffer_delay]
 }
 puts "Port balance: $added buffers in all"
+
+# Port register gate sizing
+# A buffer moves a group by about 25 ps, too coarse for the last few ps, and routing added 8 ps to run I's spread.
+# Grow the gates of the latest port registers and shrink those of the earliest, one size a round.
+set gate_sizes $::env(CTS_BALANCE_GATE_SIZES)
+set window $::env(CTS_BALANCE_WINDOW)
+set resized 0
+for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  set arrivals [dict create]
+  dict for {cell pin} $port_pins { dict set arrivals $cell [balance_arrival $pin] }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  puts [format "Port gate sizing: round %d, port registers from %.1f to %.1f ps, spread %.1f ps" $round $earliest $latest [expr {$latest - $earliest}]]
+  if {$latest - $earliest <= $window} break
+  set middle [expr {0.5 * ($latest + $earliest)}]
+  set changes {}
+  dict for {cell time} $arrivals {
+    set net [get_nets -of_objects [dict get $port_pins $cell]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set gate [get_cells -of_objects $driver]
+    set index [lsearch -exact $gate_sizes [get_property $gate ref_name]]
+    if {$index < 0} continue
+    if {$time > $middle + $window / 2.0 && $index + 1 < [llength $gate_sizes]} {
+      dict set changes [get_full_name $gate] [lindex $gate_sizes [expr {$index + 1}]]
+    } elseif {$time < $middle - $window / 2.0 && $index > 0 && ![dict exists $changes [get_full_name $gate]]} {
+      dict set changes [get_full_name $gate] [lindex $gate_sizes [expr {$index - 1}]]
+    }
+  }
+  if {[dict size $changes] == 0} break
+  dict for {gate size} $changes {
+    replace_cell [get_cells $gate] [lindex [get_lib_cells */$size] 0]
+  }
+  incr resized [dict size $changes]
+  estimate_parasitics -placement
+}
+puts "Port gate sizing: $resized gate sizes changed in all"

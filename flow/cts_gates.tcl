@@ -1,9 +1,4 @@
 # Clock gates beside their register groups
-# Each clock gate's registers are split by location, by halves along the longer side, until a group has at most
-# CTS_GATE_MAX_SINKS registers in a box of at most CTS_GATE_MAX_SPAN um half-perimeter. The gate is cloned for each
-# further group, with the same clock, enable and test enable, and each gate moves to the middle of its group and is
-# sized for its load. Each gate then drives its registers directly and sits at the leaf level of the register tree,
-# so gated and ungated registers share the trunk and the upper levels.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

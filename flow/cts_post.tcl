@@ -23,7 +23,8 @@ proc ungated_clock_net {net port} {
   return 0
 }
 
-# Collect the leaf nets of the clk tree, which drive clock gates and ungated flops, with the places of their loads
+# Collect the clk leaf nets and their load places
+# Scan flops (SDF*) and clock gates (ICG*) are the loads that count.
 set leaves {}
 foreach net [$block getNets] {
   set driver NULL

@@ -1,4 +1,4 @@
-# Die outline, fixed at RTL freeze, and the utilization that it gives the scan netlist
+# Die outline and utilization
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,11 +1,55 @@
-# Global routing layer adjustments
-# The lower layers are derated more than the upper ones so that long nets, the SRAM buses and the
-# preload bus among them, are assigned to M5 to M7 and the crowded pin-access layers keep room for
-# the detailed router. M7's reserved tracks are already blocked by the floorplan.
+# Global route preparation
+
+# Set the layer adjustments
+# Long nets, the SRAM and preload buses among them, then take M5 to M7 and leave the pin-access layers to the
+# detailed router. M7's reserved tracks are already blocked by the floorplan.
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 source [file join [file dirname [info script]] design_rules.tcl]
 
-# Repair hold after global routing with its own margin
+# Set the repair margins
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
+
+# Find the SRAM clock pins and the scan chain heads
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+if {[llength $sram_clock_pins] != 6} { error "Global route: [llength $sram_clock_pins] SRAM clock pins, not 6" }
+set chain_heads {}
+foreach pin [get_fanout -from [get_ports {scan_in[*]}] -flat -endpoints_only] {
+  if {[get_property $pin is_port]} continue
+  lappend chain_heads {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+}
+if {[llength $chain_heads] == 0} { error "Global route: no scan chain head flop found" }
+
+# Raise the hold margin at those pins
+# Run I's extracted wires into the SRAM data inputs were faster than the estimate and missed hold, as did one
+# scan input. A pin uncertainty replaces the clock's, so setup keeps the clocks' value and hold gets the margin on top.
+set margin_pins [concat $sram_clock_pins $chain_heads]
+proc worst_input_slacks {clock_pins} {
+  set worst {}
+  foreach clock_pin $clock_pins {
+    set name [get_property $clock_pin lib_pin_name]
+    set inputs [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input && lib_pin_name != $name"]
+    set setup [tcl::mathfunc::min {*}[lmap pin $inputs { get_property $pin slack_max }]]
+    set hold [tcl::mathfunc::min {*}[lmap pin $inputs { get_property $pin slack_min }]]
+    lappend worst [list $setup $hold]
+  }
+  return $worst
+}
+set slacks_before [worst_input_slacks $margin_pins]
+set_clock_uncertainty -setup $::env(GRT_CLOCK_SETUP_UNCERTAINTY) $margin_pins
+set_clock_uncertainty -hold [expr {$::env(GRT_CLOCK_HOLD_UNCERTAINTY) + $::env(GRT_PIN_HOLD_MARGIN)}] $margin_pins
+
+# Check that only hold moved, by the margin
+foreach pin $margin_pins before $slacks_before after [worst_input_slacks $margin_pins] {
+  lassign $before setup_before hold_before
+  lassign $after setup_after hold_after
+  if {abs($setup_after - $setup_before) > 0.01} {
+    error "Global route: setup slack at [get_full_name $pin] moved from $setup_before to $setup_after"
+  }
+  if {abs($hold_before - $hold_after - $::env(GRT_PIN_HOLD_MARGIN)) > 0.01} {
+    error "Global route: hold slack at [get_full_name $pin] moved from $hold_before to $hold_after, not by the margin"
+  }
+}
+puts "Global route: hold margin raised by $::env(GRT_PIN_HOLD_MARGIN) ps at [llength $sram_clock_pins] SRAM clock pins and [llength $chain_heads] scan chain heads"

@@ -1,14 +1,17 @@
 # Placement
 
+# Density and hooks
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
+
+# Hold margin of placement repair (ps)
 export HOLD_SLACK_MARGIN = 20
 
-# Repair margins: slews and loads are repaired this many percent inside Liberty's limits,
-# since extracted wires came out slower than the estimates that repair saw
+# Slew and load margins inside Liberty's limits (%), and the fanout limit
+# Run H's routed design broke the slew limit on 25 pins at SS.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_FANOUT = 24

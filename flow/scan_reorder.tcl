@@ -1,7 +1,8 @@
 # Scan chain order along the clock tree
 
 # Restitch the chains leaf by leaf once the tree is built
-# Chains stitched by location alone pass between flops on different clock branches at nearly every hop, and each such hop needed hold buffers (12,100 in run H). Flops that share a leaf net have almost no skew between them, so the chains now take the flops of one leaf net in a row and change leaf only once per group.
+# Chains stitched by location change clock branch at nearly every hop (12,100 hold buffers in run H).
+# Take the flops of one leaf net in a row, since they have almost no skew between them.
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 # Replace each flop by its scan twin in place
-# SI takes the flop's own D net until the chains are stitched, so the swap changes no function and needs no tie cells.
+# SI takes the flop's D net until stitching, which keeps the function and needs no tie cells.
 foreach entry $flops {
   lassign $entry flop master
   set name [$flop getName]
