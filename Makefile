@@ -7,15 +7,13 @@ MAKEFLAGS += --no-builtin-rules
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 
-# ---------------------------------------------------------------------------
-# Physical flow through placement
-# ---------------------------------------------------------------------------
+# Physical flow
 
 FLOW_WORK := build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/galena_ime/base
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 
-# Every run is pinned to eight threads
+# Flow threads
 FLOW_THREADS := 8
 
 # The platform sets DONT_USE_CELLS itself, so it goes on the command line.
@@ -95,9 +93,7 @@ route: grt
 finish: route
 	$(call run_stage,finish,route,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
-# ---------------------------------------------------------------------------
 # Checks of the placed design
-# ---------------------------------------------------------------------------
 
 CHECK_WORK := $(FLOW_WORK)/check
 PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
@@ -132,9 +128,7 @@ check-floorplan-fault:
 	@grep -q "^FAIL outline: .*not the fixed 246.24 x 164.16 um" $(CHECK_WORK)/widened_die.log
 	@echo "check-floorplan-fault: the check failed on the widened die, as it must"
 
-# ---------------------------------------------------------------------------
 # Continuous integration
-# ---------------------------------------------------------------------------
 
 .PHONY: flow-ci
 flow-ci: global-place
@@ -142,14 +136,13 @@ flow-ci: global-place
 	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 include checks.mk
--include views.mk clock.mk scan.mk picture.mk
+include views.mk clock.mk scan.mk picture.mk
 
-# ---------------------------------------------------------------------------
 # Verification and sign-off
-# ---------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/galena_ime.toml
 SIGNOFF_THREADS := 6
+SIGNOFF_EARLY_THREADS := 4
 GLOBAL_PLACED_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
 
 .PHONY: model-test cases-check test early logic-early ci placed-netlist
@@ -173,16 +166,14 @@ test: model-test cases-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-test -j $(SIGNOFF_THREADS)
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_DB) --out build/signoff-early -j 4
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED_DB) --out build/signoff-early -j $(SIGNOFF_EARLY_THREADS)
 
 # Structure, crossings and equivalence of the stitched netlist after global placement
 logic-early:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D stage=3_3_place_gp --only structure,crossings,equiv \
-	  --out build/signoff-logic -j 4
+	  --out build/signoff-logic -j $(SIGNOFF_EARLY_THREADS)
 
-# ---------------------------------------------------------------------------
 # Sign-off of the routed block
-# ---------------------------------------------------------------------------
 
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff
@@ -191,7 +182,7 @@ ROUTED_CHECKS := views-check views-check-fault scan-sim reset-sim slvt-share che
 
 .PHONY: signoff signoff-run routed-checks check-routed check-routed-fault
 
-# Build everything from the RTL to the GDS and the views, then run the sign-off and the own checks
+# Build to GDS and views, then run the sign-off and the routed-design checks
 signoff: finish
 	$(MAKE) --no-print-directory views
 	@status=0; \
@@ -203,7 +194,7 @@ signoff: finish
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) -j $(SIGNOFF_FULL_THREADS)
 
-# Run every own check of the routed design, and fail at the end if one failed
+# Routed-design checks, failing at the end
 routed-checks:
 	@failed=""; \
 	for check in $(ROUTED_CHECKS); do \
@@ -235,8 +226,7 @@ check-routed-fault:
 	@echo "check-routed-fault: the check failed on the misrouted wire, as it must"
 
 # Run the function checks beside the flow, then hold the placed design to its targets
-# Each check of the placed design reads the global placement or the synthesized netlist and writes files of its own,
-# so they run side by side.
+# The placed-design checks write separate files, so they run in parallel
 CI_PLACED_CHECKS := early logic-early scan-sim scan-sim-fault check-routed-fault check-floorplan-fault reset-sim \
 	reset-sim-fault slvt-share slvt-share-fault loop-slack loop-slack-fault
 CI_JOBS := 6

@@ -4,9 +4,7 @@ CHECKS_WORK := build/checks
 
 .PHONY: reset-sim reset-sim-fault slvt-share slvt-share-fault loop-slack loop-slack-fault
 
-# ---------------------------------------------------------------------------
 # Four-state reset simulation
-# ---------------------------------------------------------------------------
 
 RESET_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 RESET_FAULT_WORK := $(CHECKS_WORK)/reset_fault
@@ -25,9 +23,7 @@ reset-sim-fault:
 	@grep -q "^FAIL reset-sim: rec_tvalid unknown" $(RESET_FAULT_WORK)/reset_sim.out
 	@echo "reset-sim-fault: the check failed on the missing reset, as it must"
 
-# ---------------------------------------------------------------------------
 # SLVT share of the placed cells
-# ---------------------------------------------------------------------------
 
 SLVT_DB ?= $(FLOW_RESULTS)/3_place.odb
 SLVT_FAULT_DB := $(CHECKS_WORK)/slvt_fault.odb
@@ -50,9 +46,7 @@ slvt-share-fault:
 	@grep -q "^FAIL slvt-share: .* cells are SLVT" $(CHECKS_WORK)/slvt_fault.log
 	@echo "slvt-share-fault: the check failed on the SLVT share, as it must"
 
-# ---------------------------------------------------------------------------
 # Accumulate loop slack per lane, at the slow and fast corners
-# ---------------------------------------------------------------------------
 
 LOOP_DB ?= $(FLOW_RESULTS)/3_place.odb
 LOOP_REPORT ?= $(CHECKS_WORK)/loop_slack.txt
@@ -64,7 +58,7 @@ LOOP_LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9][0-9]*\).*/\1/p'
 LOOP_SPEF_SLOW ?=
 LOOP_SPEF_FAST ?=
 
-# The corner libraries are the flow's own lists, read from its configuration
+# Corner libraries from the flow configuration
 FLOW_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(CHECKS_WORK)/flow_query
 

@@ -6,12 +6,12 @@ CLOCK_REPORT ?= $(CLOCK_WORK)/clock_report.txt
 CLOCK_THREADS := 4
 
 # Without a SPEF for a corner the parasitics are estimated from placement.
-# CLOCK_SPEF serves both corners unless a corner is given its own file.
+# CLOCK_SPEF serves both corners unless a corner has a separate file.
 CLOCK_SPEF ?=
 CLOCK_SPEF_SLOW ?= $(CLOCK_SPEF)
 CLOCK_SPEF_FAST ?= $(CLOCK_SPEF)
 
-# The corner libraries are the flow's own lists, read from its configuration
+# Corner libraries from the flow configuration
 CLOCK_FLOW_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(CLOCK_WORK)/flow_query
 

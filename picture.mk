@@ -8,7 +8,7 @@ UNIT_FAULT_DB := $(PICTURE_WORK)/unit_fault.odb
 
 .PHONY: picture unit-cells unit-cells-fault
 
-# The title names the run, so a picture is never drawn without one
+# Require a run label for the title
 picture:
 	@if [ -z '$(PICTURE_RUN)' ]; then echo "FAIL picture: give the run label as PICTURE_RUN"; exit 1; fi
 	@mkdir -p $(PICTURE_WORK) doc/images

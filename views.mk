@@ -6,7 +6,7 @@ VIEWS_SDC ?= constraints/func.sdc
 VIEWS_CORNERS := slow typical fast
 VIEWS_THREADS := 2
 
-# The abstract covers the layers that the block fills and shows real shapes where the level above may route
+# Abstract layers, covered and real
 VIEWS_COVERED_LAYERS := M1 M2 M3 M4 M5 M6
 VIEWS_REAL_LAYERS := V6 M7 V7 M8 V8 M9
 
@@ -22,7 +22,7 @@ VIEWS_TRACK_OFFSET := 0.016
 VIEWS_TRACKS := --period '$(VIEWS_TRACK_PERIOD)' --index '$(VIEWS_TRACK_INDEX)' \
 	--pitch $(VIEWS_TRACK_PITCH) --offset $(VIEWS_TRACK_OFFSET)
 
-# The corner libraries and extraction rules are the platform's own, read from the flow configuration
+# Corner libraries and extraction rules from the flow configuration
 VIEWS_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(VIEWS_WORK)/flow_query
 
