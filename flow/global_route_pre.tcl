@@ -12,20 +12,27 @@ source [file join [file dirname [info script]] design_rules.tcl]
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
 
-# Find the SRAM clock pins and the scan chain heads
+# Find the SRAM clock pins and the input port registers
+# The port registers are those that capture a stream, ring or scan input. Clock gates are left out, because a
+# pin uncertainty on a gate would reach every register behind it.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
 if {[llength $sram_clock_pins] != 6} { error "Global route: [llength $sram_clock_pins] SRAM clock pins, not 6" }
-set chain_heads {}
-foreach pin [get_fanout -from [get_ports {scan_in[*]}] -flat -endpoints_only] {
+set port_registers [dict create]
+set inputs [get_ports -filter "direction == input" {ce_* cim_* rec_* ring_in ring_shift ring_update ring_capture scan_in[*]}]
+foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
   if {[get_property $pin is_port]} continue
-  lappend chain_heads {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} continue
+  dict set port_registers [get_full_name $cell] [get_pins -of_objects $cell -filter "name == CLK"]
 }
-if {[llength $chain_heads] == 0} { error "Global route: no scan chain head flop found" }
+set register_clock_pins [concat {*}[dict values $port_registers]]
+if {[llength $register_clock_pins] == 0} { error "Global route: no input port register found" }
 
 # Raise the hold margin at those pins
 # Run I's extracted wires into the SRAM data inputs were faster than the estimate and missed hold, as did one
-# scan input. A pin uncertainty replaces the clock's, so setup keeps the clocks' value and hold gets the margin on top.
-set margin_pins [concat $sram_clock_pins $chain_heads]
+# scan input, and in run K five stream inputs. A pin uncertainty replaces the clock's, so setup keeps the clocks'
+# value and hold gets the margin on top.
+set margin_pins [concat $sram_clock_pins $register_clock_pins]
 proc worst_input_slacks {clock_pins} {
   set worst {}
   foreach clock_pin $clock_pins {
@@ -45,11 +52,12 @@ set_clock_uncertainty -hold [expr {$::env(GRT_CLOCK_HOLD_UNCERTAINTY) + $::env(G
 foreach pin $margin_pins before $slacks_before after [worst_input_slacks $margin_pins] {
   lassign $before setup_before hold_before
   lassign $after setup_after hold_after
-  if {abs($setup_after - $setup_before) > 0.01} {
+  if {[string is double -strict $setup_before] && abs($setup_before) < 1e6 && abs($setup_after - $setup_before) > 0.01} {
     error "Global route: setup slack at [get_full_name $pin] moved from $setup_before to $setup_after"
   }
-  if {abs($hold_before - $hold_after - $::env(GRT_PIN_HOLD_MARGIN)) > 0.01} {
+  if {[string is double -strict $hold_before] && abs($hold_before) < 1e6
+      && abs($hold_before - $hold_after - $::env(GRT_PIN_HOLD_MARGIN)) > 0.01} {
     error "Global route: hold slack at [get_full_name $pin] moved from $hold_before to $hold_after, not by the margin"
   }
 }
-puts "Global route: hold margin raised by $::env(GRT_PIN_HOLD_MARGIN) ps at [llength $sram_clock_pins] SRAM clock pins and [llength $chain_heads] scan chain heads"
+puts "Global route: hold margin raised by $::env(GRT_PIN_HOLD_MARGIN) ps at [llength $sram_clock_pins] SRAM clock pins and [llength $register_clock_pins] input port registers"
