@@ -192,7 +192,7 @@ signoff: finish
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --out $(SIGNOFF_OUT) -j $(SIGNOFF_FULL_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_FULL_THREADS)
 
 # Routed-design checks, failing at the end
 routed-checks:
