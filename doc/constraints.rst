@@ -93,3 +93,30 @@ Flow constraints
 ``flow.sdc`` times the clocks of ``func`` but sets no case analysis on ``scan_en`` and ``test_mode``, so that repair in the flow sees both sides of every scan and reset multiplexer. Both pins change only between shift and capture, so a ``set_max_delay`` of one shift period (10,000 ps) from them keeps the flow from timing them as ``clk`` inputs into ``ring_clk`` registers and ``ring_out``. The crossings have no hold check here either, because the scan flops take no data input in mode ``shift``. The scan ports of the ``ring_clk`` chains are bounded by half the shift period, as in mode ``func``. The synthesis clock period is taken from the first ``-period`` in this file.
 
 The constraints name only ports, the two clocks and the SRAM library cells (``fakeram_*``), so they do not depend on instance names in the RTL.
+
+Repair margins
+--------------
+
+The flow repairs against the constraints with margins of its own, set by stage in ``flow/*.mk``. They make up for the gap between the estimate that a stage sees and the extracted wires that the sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Reason
+   * - Placement repair
+     - 0
+     - 20
+     - No clock tree yet, so skew is unknown.
+   * - After the clock tree
+     - 0
+     - 5
+     - Most hold checks are scan links with about 12 ps of slack at the fast corner. A larger margin puts a buffer on nearly every link.
+   * - After global routing
+     - 10
+     - 5, and 20 at the SRAM clock pins and the scan chain heads
+     - In run I the extracted wires into the SRAM data inputs were 14 ps faster than the global-route estimate, and those inputs, one scan input and one precoder endpoint were the only slack misses at sign-off.
+
+The extra hold margin after global routing is set as a hold uncertainty on the SRAM clock pins and the clock pins of the 24 first flops of the chains (``flow/global_route_pre.tcl``). A pin's uncertainty replaces the clock's, so the pins also carry the clocks' 28 ps of setup uncertainty, and the hook stops the flow if any setup slack at those cells moves or if hold moves by anything but the margin. These uncertainties exist only in the flow's session. The sign-off and the hand-off SDC read the constraints of each mode unchanged.

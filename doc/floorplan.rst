@@ -252,7 +252,7 @@ The clk pin is at the middle of the north edge. The tree builder starts there an
 
 The sinks of that tree are the clock gates and the few ungated registers, so gated and ungated registers share the trunk and every level above the leaves. Before the tree is built, ``flow/cts_gates.tcl`` splits the registers of each of the 248 clock gates by location, by halves along the longer side, until a group has at most 24 registers in a box of at most 40 um half-perimeter. The gate is cloned for each further group, with the same clock, enable and test enable, moved to the middle of its group and sized for its load (``ICGx2`` up to 6 registers, ``ICGx3`` up to 14, ``ICGx4`` above). In run I this gave 810 gates in 810 groups, and each gate drives its registers directly. No delay buffers are added to balance one branch against another (``-no_insertion_delay``).
 
-A gate adds its own delay (about 35 to 45 ps at the slow corner) below the leaf, so the 228 ungated ``clk`` registers would be clocked that much early. ``flow/cts_balance.tcl`` gives each leaf net's ungated registers one BUFx4 of their own, which brought their mean from 307.6 to 343.9 ps against 350.3 ps for the gated registers in run I. It then delays the early port registers. For each leaf net it puts a BUFx4 between the net and the early port registers on it, in rounds, until no group can take another buffer without passing the latest port register. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival at the registers, and setup and hold are repaired at both corners.
+A gate adds its own delay (about 35 to 45 ps at the slow corner) below the leaf, so the 228 ungated ``clk`` registers would be clocked that much early. ``flow/cts_balance.tcl`` gives each leaf net's ungated registers one BUFx4 of their own, which brought their mean from 307.6 to 343.9 ps against 350.3 ps for the gated registers in run I. It then delays the early port registers. For each leaf net it puts a BUFx4 between the net and the early port registers on it, in rounds, until no group can take another buffer without passing the latest port register. A buffer moves a group by about 25 ps, which is too coarse for the last few picoseconds, so the step then sizes the gates of the port registers one step a round, from ``ICGx1`` to ``ICGx5``. The gate of a group among the latest grows, the gate of a group among the earliest shrinks, and the rounds stop when the spread is within 16 ps on the placement estimate or no gate can change. On run I's placement this changed 20 gates and took the spread from 23.8 to 19.8 ps. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival at the registers, and setup and hold are repaired at both corners.
 
 The SRAM clock pins are taken off the clk net before the tree is built (``flow/cts_pre.tcl``), because the tree builder would otherwise put them on a macro tree of their own, clocked earlier than the flops. After the tree, ``flow/cts_post.tcl`` gives each SRAM clock pin a BUFx4 beside the SRAM, driven from the nearest leaf net, so that the SRAM is clocked one cell after the leaf like the gated registers. The clock slew target of the tree and its repair is 75 ps at the slow corner (``CTS_CLOCK_SLEW``), set for the limit of 60 ps at the typical corner.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes with the flow of the repository, at the slow corner for setup, with estimated parasitics and ideal clocks (no clock tree yet). Run H is the first run through the scan chains, the clock tree, routing and the GDS, and runs I and J follow it. Runs H and I each have a table of their stages below the first. For runs A to G, WNS and TNS are the detailed-placement report's, before the placement timing-repair stage unless the stage column says otherwise. Hold, routing overflow and DRC are not measured before the clock tree and routing. Area is the design area that the resizer reports, which includes the six SRAMs (7,724.6 um²).
+Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes with the flow of the repository, at the slow corner for setup, with estimated parasitics and ideal clocks (no clock tree yet). Run H is the first run through the scan chains, the clock tree, routing and the GDS, and runs I to L follow it. Runs H and I each have a table of their stages below the first. For runs A to G, WNS and TNS are the detailed-placement report's, before the placement timing-repair stage unless the stage column says otherwise. Hold, routing overflow and DRC are not measured before the clock tree and routing. Area is the design area that the resizer reports, which includes the six SRAMs (7,724.6 um²).
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +126,18 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - 0 router violations
      - not recorded
      - "Routing layers and the post-route ECO"
+   * - K
+     - 7be4c2a
+     - routed, sign-off (``make signoff``, clean clone)
+     - +8.7
+     - 0
+     - -3.2 ps at FF (5 endpoints behind ``ce_tdata``)
+     - none
+     - 0 router violations
+     - 12,940.3
+     - "Slack closed before detailed routing"
 
-For runs H and I the WNS, TNS and hold columns give the sign-off's worst figures over both modes and all three corners. Run H's come from the timing rerun with the scan-port bound in ``constraints/func.sdc``, and run J's from the flow's report on its extracted wires. The area of runs H and I is the sign-off's standard-cell area, which leaves out the SRAMs.
+For runs H, I and K the WNS, TNS and hold columns give the sign-off's worst figures over both modes and all three corners. Run H's come from the timing rerun with the scan-port bound in ``constraints/func.sdc``, and run J's from the flow's report on its extracted wires. The area of runs H, I and K is the sign-off's standard-cell area, which leaves out the SRAMs.
 
 Run H
 -----
@@ -208,3 +218,5 @@ Run I used RTL commit 7be4c2a and the flow of commit d9a5d6c (fixed outline, clo
      - SIGNOFF FAIL, 25 checks pass, slack open, DRC (85 of 425 windows) and LVS (no device extraction) pass (``runs/excerpts/i_signoff.txt``)
 
 Run J repeated run I from its global route with the post-route repair inside the routing step (commit ecc11b1). Its first detailed route matched run I's, and after the repair and a second detailed route the flow's report gave setup -5.7 ps and hold -11.6 ps, worse than run I, so the repair was taken out of the flow again (record "Routing layers and the post-route ECO"). Run J was not judged by ``signoff``.
+
+Run K is ``make signoff`` in a fresh clone of commit a7675ec, which meets setup and hold before detailed routing with larger margins at the SRAM clock pins and scan chain heads and sizes the port registers' clock gates. Its stages to global routing repeated the trial on run I's placement exactly. It met every slack item that run I missed and failed hold at the fast corner on five stream inputs by 3.2 ps. Every routed-design check passed, the port-register spread among them (29.5 ps at SS). The record "Slack closed before detailed routing" gives the figures.
