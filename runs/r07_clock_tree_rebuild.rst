@@ -11,7 +11,7 @@ Three trees were built on the same placement of run I (``3_6_place_repair_timing
 * A: the cloned gates, with the tree builder's latency balancing left on.
 * I: the cloned gates without latency balancing, as the flow now runs it, at eight threads.
 
-The figures come from ``scripts/clock_tree_report.tcl`` in one OpenROAD session a corner, with the flow's constraints and parasitics estimated from placement. Power uses the default activity and is for comparison only.
+The figures come from ``scripts/clock_tree_report.tcl`` in one OpenROAD session a corner, with the flow's constraints and parasitics estimated from placement. Power uses the default activity and is for comparison only. It has no make target. Run it once a corner with the database, the corner's Liberty files (the flow's ``SLOW_LIB_FILES`` or ``FAST_LIB_FILES``) and the flow's settings in the environment, for example ``TREE_DB=build/flow/results/asap7/galena_ime/base/4_cts.odb TREE_LIBS="..." TREE_CORNER=slow FLOW_SDC=constraints/flow.sdc CTS_CLOCK_SLEW=75 PLATFORM_DIR=$FLOW_HOME/platforms/asap7 openroad -no_init -exit scripts/clock_tree_report.tcl``.
 
 ::
 

@@ -79,7 +79,7 @@ The second route laid the nets anew, so the repair's figures no longer held, and
 Wire estimates against extraction
 ---------------------------------
 
-``scripts/rc_sample.tcl`` writes the wire capacitance and the slowest driver-to-load wire delay at SS for every tenth signal net of two to 33 pins (9,199 nets), once from the global-route database with the flow's estimate and once from the routed database with the extracted SPEF, and ``scripts/rc_compare.py`` compares them net by net. Nets whose estimated wire is under 0.5 fF fall in no bin, so the four bins hold 3,469 of the 9,199 nets, and each bin's delay ratio is taken over its nets with more than 1 ps of estimated wire delay:
+``scripts/rc_sample.tcl`` writes the wire capacitance and the slowest driver-to-load wire delay at SS for every tenth signal net of two to 33 pins (9,199 nets), once from the global-route database with the flow's estimate and once from the routed database with the extracted SPEF, and ``scripts/rc_compare.py`` compares them net by net. Nets whose estimated wire is under 0.5 fF fall in no bin, so the four bins hold 3,469 of the 9,199 nets, and each bin's delay ratio is taken over its nets with more than 1 ps of estimated wire delay: Neither script has a make target. ``rc_sample.tcl`` takes ``RC_DB``, ``RC_LIBS`` (the slow corner's Liberty files), ``RC_SPEF`` (empty for the estimate) and ``RC_OUT`` from the environment with ``PLATFORM_DIR`` set to the platform, and ``python3 scripts/rc_compare.py ESTIMATE EXTRACTED`` compares its two outputs.
 
 ::
 

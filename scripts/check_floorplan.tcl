@@ -41,7 +41,7 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 set margin [setting CORE_MARGIN]
 if {[$die xMin] != 0 || [$die yMin] != 0} { lappend faults "die does not start at the origin" }
-# The outline is fixed at RTL freeze: the die must be exactly the configured width and height
+# Fixed outline
 if {abs($width - [setting DIE_WIDTH]) > 0.0005 || abs($height - [setting DIE_HEIGHT]) > 0.0005} {
   lappend faults [format "die %.3f x %.3f um, not the fixed %s x %s um" $width $height [setting DIE_WIDTH] [setting DIE_HEIGHT]]
 }
@@ -85,7 +85,7 @@ if {[$start_core dx] != [$core dx] || [$start_core dy] != [$core dy]} {
 }
 set start_utilization [expr {100.0 * ($cells + $macros) / ([$start_core dx] * double([$start_core dy]))}]
 set faults {}
-# The fixed outline gives the utilization: it is reported, and must leave the placer room
+# Report utilization, fail above 60%
 if {$start_utilization <= 0 || $start_utilization > 60.0} {
   lappend faults [format "start utilization %.2f%% in the fixed outline" $start_utilization]
 }
@@ -213,7 +213,7 @@ if {$legal} {
   }
   set detail "no row or cell within [setting MACRO_HALO] um of an SRAM, each halo blocked"
 } else {
-  set detail "no row within [setting MACRO_HALO] um of an SRAM and each halo blocked; cells are not legal yet and were not judged"
+  set detail "no row within [setting MACRO_HALO] um of an SRAM and each halo blocked. Cells are not legal yet and were not judged"
 }
 verdict keep_outs $faults $detail
 
@@ -315,7 +315,7 @@ for {set track 0} {$half + $track * $pitch + $half <= [$die xMax]} {incr track} 
   if {![dict exists $obstructed [expr {$half + $track * $pitch}]]} { lappend faults "M7 track $track is not obstructed" }
 }
 
-# Every block shape on M7 is one track wide on a track of its own
+# Block shapes on M7, one track wide on owned tracks
 proc check_m7 {what x0 x1} {
   global half pitch period index
   set track [expr {round(($x0 + $x1) / 2.0 - $half) / $pitch}]

@@ -1,4 +1,4 @@
-# Clock tree report
+# Clock insertion and port-register skew
 
 proc fail {message} {
   puts "FAIL clock-report: $message"

@@ -1,4 +1,4 @@
-# Clock tree report
+# Clock tree comparison
 
 # Read one corner's libraries, the database and the flow's constraints with the tree built
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl

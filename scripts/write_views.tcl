@@ -24,7 +24,7 @@ set die [$block getDieArea]
 puts "views: $design from $::env(VIEWS_DB)"
 
 # Remove the reserved-track obstructions from this session's copy
-# They only keep the block's own router off the modem's M7 tracks. Left in, the abstract would show those tracks blocked.
+# They only keep the block's router off the modem's M7 tracks. Left in, the abstract would show those tracks blocked.
 set m7 [[ord::get_db_tech] findLayer M7]
 set pitch [expr {round($::env(VIEWS_TRACK_PITCH) * $dbu)}]
 set offset [expr {round($::env(VIEWS_TRACK_OFFSET) * $dbu)}]
