@@ -1,7 +1,7 @@
 Galena-IME integration
 ======================
 
-Galena-IME is the NZP-CSI-RS interference measurement engine of the modem, hardened as the block ``galena_ime`` on ASAP7 for 941 ps (1.0625 GHz) at the slow corner. The modem places two copies, one per carrier group, and each copy has its own clocks, resets, streams, register ring and scan ports. The views that you place and time are described in the Galena-IME hand-off views, and what the ports carry is given in the Galena-IME interface. Measured figures below come from run I, the routed run from which the views were written (README, section "Status").
+Galena-IME is the NZP-CSI-RS interference measurement engine of the modem, hardened as the block ``galena_ime`` on ASAP7 for 941 ps (1.0625 GHz) at the slow corner. The modem places two copies, one per carrier group, and each copy has its own clocks, resets, streams, register ring and scan ports. The views that you place and time are described in the Galena-IME hand-off views, and what the ports carry is given in the Galena-IME interface. Measured figures below come from run K, the routed run from which the views were written (README, section "Status").
 
 Outline and orientation
 -----------------------
@@ -83,7 +83,7 @@ Each pin is 0.192 x 0.024 um on M4 at the west and east edges and 0.024 x 0.192 
      - the lanes zone, about x 82.3 to 174.6
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[23]``, ``scan_out[0]`` to ``scan_out[23]``
    * - ``VDD``, ``VSS``
-     - 23 in run I (12 VDD, 11 VSS)
+     - 23 in runs I and K (12 VDD, 11 VSS)
      - over the core
      - M9
      - see "Power"
@@ -132,18 +132,18 @@ The specification's static drop limit is 3% of the supply on each rail, 21 mV at
      - Left for the modem level
    * - VDD
      - 3%, 21 mV
-     - 0.81% (5.67 mV), run I
+     - 0.81% (5.67 mV), run K
      - 3% less the drop in the block
    * - VSS
      - 3%, 21 mV
-     - 0.76% (5.34 mV), run I
+     - 0.76% (5.34 mV), run K
      - 3% less the drop in the block
 
 .. list-table::
    :header-rows: 1
 
    * - Power of one copy, sustained workload, typical corner
-     - Run I
+     - Run K
    * - Total
      - 64.3 mW, an estimate
    * - Six SRAMs
@@ -167,28 +167,28 @@ The port budgets count from the mean clock arrival at the block's registers, not
      - Port-register spread (ps)
    * - ``clk``
      - slow
-     - 251.3
-     - 288.6
-     - 330.8
-     - 31.8
+     - 252.7
+     - 290.0
+     - 333.0
+     - 29.5
    * - ``clk``
      - fast
-     - 157.1
-     - 182.5
-     - 222.1
-     - 21.9
+     - 157.7
+     - 183.2
+     - 223.4
+     - 21.2
    * - ``ring_clk``
      - slow
-     - 145.8
-     - 188.8
-     - 195.9
-     - 45.5
+     - 146.2
+     - 189.1
+     - 195.1
+     - 44.6
    * - ``ring_clk``
      - fast
-     - 90.3
-     - 116.0
-     - 121.2
-     - 27.3
+     - 90.7
+     - 116.1
+     - 121.4
+     - 26.3
 
 Port budgets
 ------------
@@ -203,11 +203,11 @@ The block is timed with every input driven by ``BUFx2_ASAP7_75t_L`` and every ou
    * - Ports
      - Clock
      - Budget, in and out
-     - Run I, both modes, every corner
+     - Run K, both modes, every corner
    * - ``ce_*``, with ``ce_tready``
      - ``clk``
      - 376 ps
-     - met
+     - met, except hold at FF on 5 bits of ``ce_tdata`` (-3.2 ps)
    * - ``cim_*``, with ``cim_tready``
      - ``clk``
      - 424 ps
@@ -223,9 +223,9 @@ The block is timed with every input driven by ``BUFx2_ASAP7_75t_L`` and every ou
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, mode ``shift``
      - ``clk`` at 10 ns
      - 5 ns
-     - met, except hold at ``scan_in[17]`` (-3.5 ps at SS)
+     - met
 
-The functional ports keep their budgets in both modes. The last column is the whole sign-off of run I, whose only port miss is the hold of ``scan_in[17]``. In mode ``func`` the scan ports are held to half the ``clk`` period, with ``scan_en`` and ``test_mode`` at 0, and they carry no data.
+The functional ports keep their budgets in both modes. The last column is the whole sign-off of run K, whose only port miss is the hold of five ``ce_tdata`` inputs at the fast corner. In mode ``func`` the scan ports are held to half the ``clk`` period, with ``scan_en`` and ``test_mode`` at 0, and they carry no data.
 
 Resets
 ------
@@ -289,9 +289,9 @@ Known weak points
 
 The design is not signed off. ``signoff/pending`` lists every miss of the sign-off run with its figure, and the README gives the targets against the measured results. The points that bear on integration are these:
 
-* In run I, ``scan_in[17]`` missed hold by 3.5 ps at a minimum input delay of 0 in both modes at the slow corner. Until a routed hold repair closes it, give that pin some hold margin on your side.
-* In run I the ``clk`` port registers spread over 31.8 ps at the slow corner, against the specification's 30 ps (each interface alone 23.7 to 25.3 ps). Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other. The sign-off's port-register check passes (35.8 ps from the mean against 47 ps).
+* In run K, five bits of ``ce_tdata`` missed hold by up to 3.2 ps at the fast corner at a minimum input delay of 0, in both modes. Until the block's hold repair closes them, give the ``ce_tdata`` pins a few ps of hold margin on your side.
+* In run K the ``clk`` port registers spread over 29.5 ps at the slow corner, within the specification's 30 ps but only just. Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other. The sign-off's port-register check passes (37.7 ps from the mean against 47 ps).
 * No mode times a capture cycle across the clocks. Hold between ``ring_clk`` and ``clk`` registers is cut in both modes, because the clocks are asynchronous in ``func`` and the scan flops take no data in ``shift``. Pulse only one of the two clocks in a capture cycle, or mask the flops that capture from the other clock.
 * The SRAM models have a typical view only, so every timing arc through an SRAM, the static drop and the power are estimates.
 * The timing models leave out the block's OCV derate and clock uncertainty, which you apply at your level (Galena-IME hand-off views, section "Timing models").
-* Setup inside the block (-2.3 ps on one endpoint) and hold at 84 SRAM data inputs at the fast corner (-8.9 ps) were open in run I. They do not change the port budgets, but they keep the block from sign-off.
+* Setup and hold inside the block are met in run K, with the least margin at the SRAM data inputs and the input port registers, whose extracted wires are faster than the estimate that the flow repairs against.
