@@ -116,7 +116,7 @@ The flow repairs against the constraints with margins of its own, set by stage i
      - Most hold checks are scan links with about 12 ps of slack at the fast corner. A larger margin puts a buffer on nearly every link.
    * - After global routing
      - 10
-     - 5, and 20 at the SRAM clock pins and the scan chain heads
-     - In run I the extracted wires into the SRAM data inputs were 14 ps faster than the global-route estimate, and those inputs, one scan input and one precoder endpoint were the only slack misses at sign-off.
+     - 5, and 20 at the SRAM clock pins and the input port registers
+     - In run I the extracted wires into the SRAM data inputs were 14 ps faster than the global-route estimate, and those inputs, one scan input and one precoder endpoint were the only slack misses at sign-off. Run K then missed hold on five stream inputs with the larger margin on the SRAMs and scan inputs alone.
 
-The extra hold margin after global routing is set as a hold uncertainty on the SRAM clock pins and the clock pins of the 24 first flops of the chains (``flow/global_route_pre.tcl``). A pin's uncertainty replaces the clock's, so the pins also carry the clocks' 28 ps of setup uncertainty, and the hook stops the flow if any setup slack at those cells moves or if hold moves by anything but the margin. These uncertainties exist only in the flow's session. The sign-off and the hand-off SDC read the constraints of each mode unchanged.
+The extra hold margin after global routing is set as a hold uncertainty on the SRAM clock pins and on the clock pins of the 529 registers that capture a stream, ring or scan input (``flow/global_route_pre.tcl``). Clock gates are left out, because an uncertainty on a gate's clock pin would reach every register behind it. A pin's uncertainty replaces the clock's, so the pins also carry the clocks' 28 ps of setup uncertainty, and the hook stops the flow if any setup slack at those cells moves or if hold moves by anything but the margin. These uncertainties exist only in the flow's session. The sign-off and the hand-off SDC read the constraints of each mode unchanged.

@@ -85,7 +85,7 @@ Layout
    :width: 100%
    :alt: Routed galena_ime of run I, cells coloured by unit
 
-The picture shows the routed database of run K (``make picture`` on ``6_final.odb``, fill left out), whose placement is that of run I. Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The data flows from west to east as the zones intend. The channel-estimate ingest lies against the west edge beside the ``ce_*`` pins, and the precoder, the largest unit on the input side, fills the space around the three input SRAMs and east of ``u_res_ram``. The four lanes take the middle of the core between ``u_res_ram`` and ``u_cov_ram0``, with the preload registers and the write-back below them on the side of the covariance banks, and the signal averager north of them. Lanes 2 and 3 are each split in two, a part north and a part south of lanes 0 and 1. The SINR front end surrounds ``u_cov_ram0`` and ``u_cov_ram1``, the record queue runs along the north edge on both sides of ``u_sig_ram``, and the egress sits at the east edge beside the ``rec_*`` pins. The register ring, the configuration registers and the sequencer share the north-west corner. The CSI-IM ingest lies in the band above the input SRAMs, near ``u_res_ram``, which it writes, and not in the ingest zone at the west edge. The faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
+The picture shows the routed database of run L (``make picture`` on ``6_final.odb``, fill left out), whose placement is that of run I. Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The data flows from west to east as the zones intend. The channel-estimate ingest lies against the west edge beside the ``ce_*`` pins, and the precoder, the largest unit on the input side, fills the space around the three input SRAMs and east of ``u_res_ram``. The four lanes take the middle of the core between ``u_res_ram`` and ``u_cov_ram0``, with the preload registers and the write-back below them on the side of the covariance banks, and the signal averager north of them. Lanes 2 and 3 are each split in two, a part north and a part south of lanes 0 and 1. The SINR front end surrounds ``u_cov_ram0`` and ``u_cov_ram1``, the record queue runs along the north edge on both sides of ``u_sig_ram``, and the egress sits at the east edge beside the ``rec_*`` pins. The register ring, the configuration registers and the sequencer share the north-west corner. The CSI-IM ingest lies in the band above the input SRAMs, near ``u_res_ram``, which it writes, and not in the ingest zone at the west edge. The faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
 
 Pins
 ----

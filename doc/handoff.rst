@@ -159,26 +159,26 @@ Checking the views
 
 The track period and index are read from the flow settings (``M7_RESERVED_PERIOD``, ``M7_RESERVED_INDEX``). ``make views-check-fault`` copies the abstract with its first M7 obstruction moved onto the nearest reserved track (``tests/views/move_obs.py``) and passes only if the check then fails with ``FAIL lef tracks: 1 faults, first: OBS M7 shape ... lies on reserved track``.
 
-Views of run K
+Views of run L
 --------------
 
-The views below were written by ``make views`` inside ``make signoff`` of run K, from its routed database in a fresh clone of commit a7675ec, with the parasitics extracted from it. ``make views-check`` passes on them, and ``make views-check-fault`` fails the check on a copy with one obstruction moved onto a reserved track, as it must (``runs/excerpts/k_routed_checks.txt``). The scan shift and the four-state reset simulation ran on ``galena_ime.v`` and passed. The design they describe is not signed off, because hold at the fast corner misses by 3.2 ps on five stream inputs. The SRAM arcs in the timing models come from the SRAMs' typical-only view, so the models' arcs through the SRAMs are estimates. The views of runs H and I were built the same way.
+The views of version 1.0 were written by ``make views`` inside ``make signoff`` of run L, the release run, from its routed database in a fresh clone, with the parasitics extracted from it. The sign-off of that run gave SIGNOFF PASS. ``make views-check`` passes on them, and ``make views-check-fault`` fails the check on a copy with one obstruction moved onto a reserved track, as it must (``runs/excerpts/l_routed_checks.txt``). The scan shift and the four-state reset simulation ran on ``galena_ime.v`` and passed. The views are rebuilt, not committed, so you get them by running ``make signoff`` (or ``make finish`` and ``make views``) on the release commit. The SRAM arcs in the timing models come from the SRAMs' typical-only view, so the models' arcs through the SRAMs are estimates. The views of runs H, I and K were built the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run K
+     - Run L
    * - Reserved-track obstructions left out of the abstract
      - 1,282, and no other obstruction
    * - M7 shapes in the abstract, all beside the reserved tracks
-     - 3,193 (signal wires and via landings)
+     - 3,200 (signal wires and via landings)
    * - Pin shapes in ``galena_ime_pins.csv``
      - 424 (401 signal pins, 23 M9 straps)
    * - ``galena_ime.lef`` and ``galena_ime_shapes.lef``
      - 0.2 MB and 136 MB
    * - ``galena_ime.v``
-     - 22.3 MB, with 15 physical-only cell types left out
+     - 22.4 MB, with 15 physical-only cell types left out
    * - Each ``.spef``
      - 134 MB, one extraction copied for each corner
    * - Each ``.lib``

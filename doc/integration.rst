@@ -1,7 +1,7 @@
 Galena-IME integration
 ======================
 
-Galena-IME is the NZP-CSI-RS interference measurement engine of the modem, hardened as the block ``galena_ime`` on ASAP7 for 941 ps (1.0625 GHz) at the slow corner. The modem places two copies, one per carrier group, and each copy has its own clocks, resets, streams, register ring and scan ports. The views that you place and time are described in the Galena-IME hand-off views, and what the ports carry is given in the Galena-IME interface. Measured figures below come from run K, the routed run from which the views were written (README, section "Status").
+Galena-IME is the NZP-CSI-RS interference measurement engine of the modem, hardened as the block ``galena_ime`` on ASAP7 for 941 ps (1.0625 GHz) at the slow corner. The modem places two copies, one per carrier group, and each copy has its own clocks, resets, streams, register ring and scan ports. The views that you place and time are described in the Galena-IME hand-off views, and what the ports carry is given in the Galena-IME interface. Measured figures below come from run L, the release run of version 1.0, from which the views were written (README, section "Status").
 
 Outline and orientation
 -----------------------
@@ -83,7 +83,7 @@ Each pin is 0.192 x 0.024 um on M4 at the west and east edges and 0.024 x 0.192 
      - the lanes zone, about x 82.3 to 174.6
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[23]``, ``scan_out[0]`` to ``scan_out[23]``
    * - ``VDD``, ``VSS``
-     - 23 in runs I and K (12 VDD, 11 VSS)
+     - 23 in runs I to L (12 VDD, 11 VSS)
      - over the core
      - M9
      - see "Power"
@@ -132,20 +132,20 @@ The specification's static drop limit is 3% of the supply on each rail, 21 mV at
      - Left for the modem level
    * - VDD
      - 3%, 21 mV
-     - 0.81% (5.67 mV), run K
+     - 0.81% (5.67 mV), run L
      - 3% less the drop in the block
    * - VSS
      - 3%, 21 mV
-     - 0.76% (5.34 mV), run K
+     - 0.76% (5.34 mV), run L
      - 3% less the drop in the block
 
 .. list-table::
    :header-rows: 1
 
    * - Power of one copy, sustained workload, typical corner
-     - Run K
+     - Run L
    * - Total
-     - 64.3 mW, an estimate
+     - 64.4 mW, an estimate
    * - Six SRAMs
      - 51.9 mW, an estimate
 
@@ -167,28 +167,28 @@ The port budgets count from the mean clock arrival at the block's registers, not
      - Port-register spread (ps)
    * - ``clk``
      - slow
-     - 252.7
-     - 290.0
-     - 333.0
-     - 29.5
+     - 253.4
+     - 290.1
+     - 334.0
+     - 28.7
    * - ``clk``
      - fast
-     - 157.7
+     - 158.0
      - 183.2
-     - 223.4
-     - 21.2
+     - 224.0
+     - 20.2
    * - ``ring_clk``
      - slow
-     - 146.2
-     - 189.1
-     - 195.1
-     - 44.6
+     - 146.7
+     - 189.2
+     - 196.8
+     - 45.4
    * - ``ring_clk``
      - fast
-     - 90.7
-     - 116.1
-     - 121.4
-     - 26.3
+     - 91.1
+     - 116.3
+     - 121.1
+     - 27.1
 
 Port budgets
 ------------
@@ -203,11 +203,11 @@ The block is timed with every input driven by ``BUFx2_ASAP7_75t_L`` and every ou
    * - Ports
      - Clock
      - Budget, in and out
-     - Run K, both modes, every corner
+     - Run L, both modes, every corner
    * - ``ce_*``, with ``ce_tready``
      - ``clk``
      - 376 ps
-     - met, except hold at FF on 5 bits of ``ce_tdata`` (-3.2 ps)
+     - met
    * - ``cim_*``, with ``cim_tready``
      - ``clk``
      - 424 ps
@@ -225,7 +225,7 @@ The block is timed with every input driven by ``BUFx2_ASAP7_75t_L`` and every ou
      - 5 ns
      - met
 
-The functional ports keep their budgets in both modes. The last column is the whole sign-off of run K, whose only port miss is the hold of five ``ce_tdata`` inputs at the fast corner. In mode ``func`` the scan ports are held to half the ``clk`` period, with ``scan_en`` and ``test_mode`` at 0, and they carry no data.
+The functional ports keep their budgets in both modes. The last column is the whole sign-off of run L, which meets every port budget. The least margin is hold at the fast corner on ``ce_tdata[5]`` (4.1 ps). In mode ``func`` the scan ports are held to half the ``clk`` period, with ``scan_en`` and ``test_mode`` at 0, and they carry no data.
 
 Resets
 ------
@@ -287,11 +287,11 @@ The split between the clocks is that of runs H and I, in which ``scan_in[0]`` to
 Known weak points
 -----------------
 
-The design is not signed off. ``signoff/pending`` lists every miss of the sign-off run with its figure, and the README gives the targets against the measured results. The points that bear on integration are these:
+Version 1.0 is signed off (run L), and the README gives the targets against the measured results. The points that bear on integration are these:
 
-* In run K, five bits of ``ce_tdata`` missed hold by up to 3.2 ps at the fast corner at a minimum input delay of 0, in both modes. Until the block's hold repair closes them, give the ``ce_tdata`` pins a few ps of hold margin on your side.
-* In run K the ``clk`` port registers spread over 29.5 ps at the slow corner, within the specification's 30 ps but only just. Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other. The sign-off's port-register check passes (37.7 ps from the mean against 47 ps).
+* Hold at the stream inputs has the least margin in the block, 4.1 ps at the fast corner on ``ce_tdata[5]`` in run L at a minimum input delay of 0. Keep your own hold margin at the ``ce_`` and ``cim_`` pins, since your drivers and wires set the real minimum delay.
+* In run L the ``clk`` port registers spread over 28.7 ps at the slow corner, within the specification's 30 ps but only just. Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other. The sign-off's port-register check passes (37.6 ps from the mean against 47 ps).
 * No mode times a capture cycle across the clocks. Hold between ``ring_clk`` and ``clk`` registers is cut in both modes, because the clocks are asynchronous in ``func`` and the scan flops take no data in ``shift``. Pulse only one of the two clocks in a capture cycle, or mask the flops that capture from the other clock.
 * The SRAM models have a typical view only, so every timing arc through an SRAM, the static drop and the power are estimates.
 * The timing models leave out the block's OCV derate and clock uncertainty, which you apply at your level (Galena-IME hand-off views, section "Timing models").
-* Setup and hold inside the block are met in run K, with the least margin at the SRAM data inputs and the input port registers, whose extracted wires are faster than the estimate that the flow repairs against.
+* Setup and hold inside the block are met in run L, with the least hold margin at the SRAM data inputs and the input port registers, whose extracted wires are faster than the estimate that the flow repairs against.

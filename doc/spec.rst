@@ -246,14 +246,14 @@ LVT is the base threshold for flip-flops and clock buffers. SLVT is allowed wher
 Power
 -----
 
-Power is measured at the typical corner on the routed design with its extracted parasitics and the activity of the testbench's sustained workload (``test=workload``, mode ``func``, ``clk`` at 941 ps), by the sign-off's power check. In run K the workload's activity annotated 100% of 324,396 pins, and one copy took 64.3 mW.
+Power is measured at the typical corner on the routed design with its extracted parasitics and the activity of the testbench's sustained workload (``test=workload``, mode ``func``, ``clk`` at 941 ps), by the sign-off's power check. In run L, the release run, the workload's activity annotated 100% of 325,316 pins, and one copy took 64.4 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Run I (mW)
-     - Run K (mW)
+     - Run L (mW)
    * - Clock network
      - 4.8
      - 4.8
@@ -262,15 +262,15 @@ Power is measured at the typical corner on the routed design with its extracted 
      - 1.7
    * - Combinational
      - 5.8
-     - 5.8
+     - 5.9
    * - Six SRAMs
      - 51.9
      - 51.9
    * - Total
      - 64.3
-     - 64.3
+     - 64.4
 
-The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to the figure from each SRAM's typical-only Liberty view, which leaves about 17.9 mW for the latter. The static drop of run K was 0.81% on VDD (5.67 mV) and 0.76% on VSS (5.34 mV), against 3% on each rail, the same as in run I.
+The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to the figure from each SRAM's typical-only Liberty view, which leaves about 17.9 mW for the latter. The static drop of run L was 0.81% on VDD (5.67 mV) and 0.76% on VSS (5.34 mV), against 3% on each rail, the same as in run I.
 
 Sizing
 ------

@@ -136,8 +136,18 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - 0 router violations
      - 12,940.3
      - "Slack closed before detailed routing"
+   * - L
+     - 7be4c2a
+     - routed, sign-off (``make signoff``, clean clone), SIGNOFF PASS
+     - +20.4
+     - 0
+     - +4.1 ps at FF (``ce_tdata[5]``)
+     - none
+     - 0 router violations
+     - 12,973.9
+     - "Slack closed before detailed routing"
 
-For runs H, I and K the WNS, TNS and hold columns give the sign-off's worst figures over both modes and all three corners. Run H's come from the timing rerun with the scan-port bound in ``constraints/func.sdc``, and run J's from the flow's report on its extracted wires. The area of runs H, I and K is the sign-off's standard-cell area, which leaves out the SRAMs.
+For runs H, I, K and L the WNS, TNS and hold columns give the sign-off's worst figures over both modes and all three corners. Run H's come from the timing rerun with the scan-port bound in ``constraints/func.sdc``, and run J's from the flow's report on its extracted wires. The area of runs H, I, K and L is the sign-off's standard-cell area, which leaves out the SRAMs.
 
 Run H
 -----
@@ -220,3 +230,5 @@ Run I used RTL commit 7be4c2a and the flow of commit d9a5d6c (fixed outline, clo
 Run J repeated run I from its global route with the post-route repair inside the routing step (commit ecc11b1). Its first detailed route matched run I's, and after the repair and a second detailed route the flow's report gave setup -5.7 ps and hold -11.6 ps, worse than run I, so the repair was taken out of the flow again (record "Routing layers and the post-route ECO"). Run J was not judged by ``signoff``.
 
 Run K is ``make signoff`` in a fresh clone of commit a7675ec, which meets setup and hold before detailed routing with larger margins at the SRAM clock pins and scan chain heads and sizes the port registers' clock gates. Its stages to global routing repeated the trial on run I's placement exactly. It met every slack item that run I missed and failed hold at the fast corner on five stream inputs by 3.2 ps. Every routed-design check passed, the port-register spread among them (29.5 ps at SS). The record "Slack closed before detailed routing" gives the figures.
+
+Run L is ``make signoff`` in a fresh clone of commit 5b32454 (fast-forwarded to 8001ea9, which only empties the pending list, before its sign-off step), with the larger hold margin on every input port register. Its sign-off gave SIGNOFF PASS in both modes at SS, TT and FF, with setup +20.4 ps and hold +4.1 ps at worst, and it is the release run of version 1.0.

@@ -66,7 +66,7 @@ The new tree and global-route steps were run on run I's placement in ``build/flo
      - 1,240 s
      - 1,683 s
 
-The 979 hold buffers lie on the SRAM data inputs and the chain heads, whose margin rose by 15 ps. No detailed route was run on the trial.
+The hold margin rose by 15 ps only at the SRAM and chain-head inputs, so the 796 hold buffers beyond run I's are taken to sit there, but where they sit was not counted. No detailed route was run on the trial.
 
 Run K
 -----
@@ -115,3 +115,42 @@ Every place that run I missed now passes, and the three pending rows of run I th
      - 64.3 mW, 0.81% and 0.76%
 
 The five new misses are stream inputs into the channel-estimate ingest, which run I met. Their registers are clocked as in run I (``write_data[8]`` at 284.4 ps at SS, against 284.7 ps), and the global-route repair had left every hold endpoint at or above its 5 ps margin on the estimate. The extracted paths from these ports are therefore at least 8 ps faster than their estimate at the fast corner, as the SRAM inputs were in run I. Commit 3374acd therefore gives the extra 15 ps of hold margin to every register that captures a stream, ring or scan input (529 registers) instead of the 24 chain heads alone, and run L repeats ``make signoff`` with it.
+
+Run L
+-----
+
+Run L is ``make signoff`` in a fresh clone of commit 5b32454, with an empty ``build/`` and eight threads. Before its sign-off step the clone was fast-forwarded to commit 8001ea9, which only empties ``signoff/pending`` of run I's rows, so that a met item is not failed as a stale row. No stage input differs between the two commits. Its stages up to the tree repeated run K. Global routing raised the hold margin at 6 SRAM clock pins and 529 input port registers and put in 1,430 hold buffers (979 in run K), with setup repaired to +10.1 ps as before. Detailed routing took 46 minutes (16,565 violations after the first pass, none after the fifth).
+
+::
+
+   Global route: hold margin raised by 15 ps at 6 SRAM clock pins and 529 input port registers
+   [INFO RSZ-0032] Inserted 1430 hold buffers.
+   PASS  slack        42 of 42 items passed, 314 s
+   SIGNOFF PASS galena_ime: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, worst over both modes
+     - Run K
+     - Run L
+   * - Setup, SS (ps)
+     - +8.7
+     - +20.4
+   * - Hold, SS, TT and FF (ps)
+     - +4.7, +2.3, -3.2
+     - +5.7, +7.3, +4.1
+   * - Hold buffers at global routing
+     - 979
+     - 1,430
+   * - Placed cells, cell area
+     - 93,485, 12,940.3 um²
+     - 93,945, 12,973.9 um²
+   * - Power, IR drop VDD and VSS
+     - 64.3 mW, 0.81% and 0.76%
+     - 64.4 mW, 0.81% and 0.76%
+   * - Detailed routing
+     - 41 min
+     - 46 min
+
+The sign-off of run L (``runs/excerpts/l_signoff.txt``) gave SIGNOFF PASS in both modes at SS, TT and FF, with 27 checks passing and the rest not applicable. The worst hold is now 4.1 ps at FF on ``ce_tdata[5]``, so the stream inputs keep the least margin. Setup came out 11.7 ps better than in run K with the same setup margin and on the same precoder endpoint (``slot_phases[6]`` to ``cophase_real[73]``), so the difference lies in the detailed routing, and it should not be counted on.
