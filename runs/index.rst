@@ -231,4 +231,4 @@ Run J repeated run I from its global route with the post-route repair inside the
 
 Run K is ``make signoff`` in a fresh clone of commit a7675ec, which meets setup and hold before detailed routing with larger margins at the SRAM clock pins and scan chain heads and sizes the port registers' clock gates. Its stages to global routing repeated the trial on run I's placement exactly. It met every slack item that run I missed and failed hold at the fast corner on five stream inputs by 3.2 ps. Every routed-design check passed, the port-register spread among them (29.5 ps at SS). The record "Slack closed before detailed routing" gives the figures.
 
-Run L is ``make signoff`` in a fresh clone of commit 5b32454 (fast-forwarded to 8001ea9, which only empties the pending list, before its sign-off step), with the larger hold margin on every input port register. Its sign-off gave SIGNOFF PASS in both modes at SS, TT and FF, with setup +20.4 ps and hold +4.1 ps at worst, and it is the release run of version 1.0.
+Run L is ``make signoff`` in a fresh clone of commit 5b32454 (fast-forwarded to 8001ea9, which only empties the pending list, before its sign-off step), with the larger hold margin on every input port register. Its sign-off gave SIGNOFF PASS in both modes at SS, TT and FF, with setup +20.4 ps and hold +4.1 ps at worst, and it is the release run of version 1.0. ``signoff run --release`` on its build gave SIGNOFF PASS with 28 checks passing.

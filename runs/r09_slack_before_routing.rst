@@ -154,3 +154,7 @@ Run L is ``make signoff`` in a fresh clone of commit 5b32454, with an empty ``bu
      - 46 min
 
 The sign-off of run L (``runs/excerpts/l_signoff.txt``) gave SIGNOFF PASS in both modes at SS, TT and FF, with 27 checks passing and the rest not applicable. The worst hold is now 4.1 ps at FF on ``ce_tdata[5]``, so the stream inputs keep the least margin. Setup came out 11.7 ps better than in run K with the same setup margin and on the same precoder endpoint (``slot_phases[6]`` to ``cophase_real[73]``), so the difference lies in the detailed routing, and it should not be counted on.
+
+The sign-off step of run L ended 8,221 s after the clone, and the routed-design checks then passed (``runs/excerpts/l_routed_checks.txt``, port-register spread 28.7 ps at SS and 20.2 ps at FF, SLVT share 16.46%). On the same build, ``signoff run signoff/galena_ime.toml -D flow=build/flow --release`` applied the release bars and compared the figures with the record that run L's sign-off had written. It gave SIGNOFF PASS with 28 checks passing (``runs/excerpts/l_release.txt``), so run L is the release run of version 1.0.
+
+Not done: no post-route repair was tried again, and the margins leave 4.1 ps of hold at the stream inputs at the fast corner. Where the extra hold buffers of runs K and L sit was not counted.
