@@ -299,7 +299,7 @@ The ring is a 1,185-bit shift register with an update register of the same lengt
    * - Inputs
      - Action
    * - ``ring_capture`` = 1
-     - Shift register bits 63:0 take the status word. Bits above 63 keep their value. ``ring_shift`` is ignored.
+     - Shift register bits 71:0 take the status word. Bits above 71 keep their value. ``ring_shift`` is ignored.
    * - ``ring_capture`` = 0, ``ring_shift`` = 1
      - The shift register moves one place toward bit 0. Bit 1,184 takes ``ring_in``.
    * - ``ring_update`` = 1, no request pending
@@ -327,7 +327,7 @@ A request is pending from the edge that raises it until the core has acknowledge
 
 Hypothesis 0 is the serving precoder. Hypotheses 1 to ``n`` are the interferers. A resource whose slot has ``n`` = 0 is dropped when it is selected, produces no record and counts in ``resource_dropped``.
 
-.. list-table:: Status word (captured into shift register bits 63:0)
+.. list-table:: Status word (captured into shift register bits 71:0)
    :header-rows: 1
 
    * - Bits
@@ -354,8 +354,15 @@ Hypothesis 0 is the serving precoder. Hypotheses 1 to ``n`` are the interferers.
    * - 63:48
      - ``records_sent``
      - Result records sent, counted at ``rec_tlast`` and wrapping at 65,536
+   * - 71:64
+     - ``acc_saturated``
+     - Subbands in which ``sat40`` clamped at least one accumulator value
+
+``acc_saturated`` counts a subband when ``sat40`` clamped any accumulator value in it, in any lane, at any step, the first step (preload plus product) included, in the real or the imaginary part. A subband counts once however many values were clamped. It counts at the clock edge at which the subband's covariance is copied into the write-back shadows, so the count is up to date before the subband's result record leaves. A skipped or dropped subband counts nothing. The result record itself does not show saturation, so you compare ``acc_saturated`` before and after a run of subbands to learn whether any of them was clamped.
 
 The 8-bit counters stop at 255. Every counter but ``update_refused`` lives in the ``clk`` domain. The core copies them all at one ``clk`` edge into a holding register and hands that copy to the ring over a request and acknowledge pair, so a captured word is always a set of values that the counters held together. The copy is refreshed continually, and a captured word is at most about 12 ``ring_clk`` cycles old.
+
+``acc_saturated`` is new in version 1.1. In version 1.0 the status word is 64 bits wide, and a capture loads shift register bits 63:0 only.
 
 Shared resources
 ----------------
@@ -406,7 +413,9 @@ Each reset is asserted asynchronously at its pin and acts inside the block on th
    * - From the second rising ``clk`` edge after ``rst_n`` falls
      - ``ce_tready``, ``cim_tready`` and ``rec_tvalid`` are low. Beats taken at the first two edges are dropped with the rest of the data in flight.
    * - While the core is in reset
-     - Both packet buffers, the residual queue, the record queue and every accumulator are emptied. The active table is cleared, so ``enable`` is 0 and every slot has ``n`` = 0. The core's counters are cleared. A record that was leaving stops without ``rec_tlast``.
+     - Both packet buffers, the residual queue, the record queue and every accumulator are emptied. The active table is cleared, so ``enable`` is 0 and every slot has ``n`` = 0. A record that was leaving stops without ``rec_tlast``.
+   * - While the core is in reset
+     - The core's counters (``ce_dropped``, ``cim_dropped``, ``residual_discarded``, ``subband_skipped``, ``resource_dropped``, ``records_sent`` and ``acc_saturated``) are 0. A subband that was running is dropped and does not count in ``acc_saturated``.
    * - After the fourth rising ``clk`` edge after ``rst_n`` rises
      - ``ce_tready`` and ``cim_tready`` are high, and a beat offered in that cycle is taken at the next edge as the first beat of a packet. A configuration request still pending in the ring is copied a few cycles later.
 

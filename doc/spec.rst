@@ -60,6 +60,8 @@ The ten entries are numbered as in the residual record: entry 0 to 3 are ``R00``
 
 A diagonal entry has only its real part. Each value is a 40-bit accumulator. At a subband's first interferer vector it becomes ``sat40(preload + product)``, where the preload is the value of the subband's residual record. At every later interferer vector it becomes ``sat40(accumulator + product)``. Saturation applies at every step, so the order of the vectors matters once a value saturates. Vectors are taken in PRB order 0 to 15, and within a PRB in hypothesis order 1 to ``n``. The serving vector adds nothing to the covariance.
 
+A subband in which ``sat40`` clamped any value, real or imaginary, at any step, the first one included, counts once in the status counter ``acc_saturated``. The Galena-IME interface, section "Register ring", gives its place in the status word.
+
 Signal channel sum
 ~~~~~~~~~~~~~~~~~~
 
@@ -148,6 +150,8 @@ Accumulator control
 ~~~~~~~~~~~~~~~~~~~
 
 Each entry is updated once in ``E`` cycles and is idle in between. The first interferer vector of a subband takes the preload shadow as its addend instead of the accumulator. One cycle after an entry's last update in the subband, its value is copied into the write-back shadow. The preload shadow is free again 12 cycles after the subband's first read, once every entry has taken its preload, and the fetch for the following subband then starts.
+
+Each entry also has a saturation flag on its accumulator's clock gate. At the subband's first update the flag takes the adder's overflow condition, and at every later update it is set when that condition is true. The condition is the one that drives the ``sat40`` select, taken from either part of the entry, and it does not enter the hold and preload select, so the accumulate loop has the same logic as in version 1.0. The flags are sampled at the edge at which lane 0 copies its last entry into the write-back shadow, which is the last copy of the subband. At that edge every entry has made its last update, and no entry has yet taken the next subband's first vector, because vectors are at least ``E`` cycles apart and position 0 of the next subband is updated at that edge at the earliest. If any flag of any lane is set, ``acc_saturated`` counts one, unless it is at 255. The counter sits with the other core counters and is copied into the holding register with them.
 
 Memories
 --------

@@ -10,6 +10,7 @@ MAX_INTERFERERS = 8
 
 ANTENNAS = 4
 PORTS = 4
+LANES = 4
 PRBS = 16
 SUBBAND_BEATS = 64
 CE_LENGTHS = (64, 128, 192, 256)
@@ -214,14 +215,36 @@ def outer_product(g):
     return values
 
 
+def value_lane(value):
+    entry = value if value < 4 else (value + 4) // 2
+    return entry % LANES
+
+
+@dataclass
+class Accumulation:
+    values: list
+    clamps: list
+
+    @property
+    def saturated(self):
+        return bool(self.clamps)
+
+
 def accumulate(preload, channels, hypotheses):
     accumulator = None
+    clamps = []
+    step = 0
     for channel in channels:
         for hypothesis in hypotheses:
             products = outer_product(effective_vector(channel, hypothesis))
             base = preload if accumulator is None else accumulator
-            accumulator = [sat40(a + p) for a, p in zip(base, products)]
-    return accumulator
+            sums = [a + p for a, p in zip(base, products)]
+            accumulator = [sat40(x) for x in sums]
+
+            # Note every value that sat40 clamped, with its step
+            clamps += [(step, v) for v in range(16) if sums[v] != accumulator[v]]
+            step += 1
+    return Accumulation(accumulator, clamps)
 
 
 def signal_sum(channels, serving):
@@ -312,12 +335,13 @@ def result_beats(header, exponent, mantissas, s, power, form):
 def run_subband(packet, subband, slot, preload):
     words = packet.words[SUBBAND_BEATS * subband:SUBBAND_BEATS * (subband + 1)]
     channels = [channel_matrix(words, prb) for prb in range(PRBS)]
-    covariance = accumulate(preload, channels, slot.hypotheses[1:slot.count + 1])
+    accumulation = accumulate(preload, channels, slot.hypotheses[1:slot.count + 1])
     s = signal_sum(channels, slot.hypotheses[0])
-    exponent, mantissas = normalize(covariance)
+    exponent, mantissas = normalize(accumulation.values)
     form = quadratic_form(s, hermitian(mantissas))
     header = Header(packet.index, packet.sequence, packet.slot, subband, slot.count)
-    return header, result_beats(header, exponent, mantissas, s, signal_power(s), form)
+    beats = result_beats(header, exponent, mantissas, s, signal_power(s), form)
+    return header, beats, accumulation.clamps
 
 
 # Status counters
@@ -331,6 +355,7 @@ class Status:
     resource_dropped: int = 0
     update_refused: int = 0
     records_sent: int = 0
+    acc_saturated: int = 0
 
     def count(self, name, amount=1):
         setattr(self, name, min(getattr(self, name) + amount, COUNTER_MAX))
@@ -342,7 +367,8 @@ class Status:
                 | self.subband_skipped << 24
                 | self.resource_dropped << 32
                 | self.update_refused << 40
-                | (self.records_sent & 0xFFFF) << 48)
+                | (self.records_sent & 0xFFFF) << 48
+                | self.acc_saturated << 64)
 
 
 @dataclass
@@ -350,6 +376,7 @@ class Result:
     beats: list = field(default_factory=list)
     status: Status = field(default_factory=Status)
     headers: list = field(default_factory=list)
+    clamps: list = field(default_factory=list)
     stalled: bool = False
     residuals_left: int = 0
 
@@ -399,10 +426,15 @@ def run(configuration_value, ce_beats, cim_beats):
             if record is None:
                 result.status.count("subband_skipped")
                 continue
-            header, beats = run_subband(packet, subband, slot, record.values)
+            header, beats, clamps = run_subband(packet, subband, slot, record.values)
             result.headers.append(header)
+            result.clamps.append(clamps)
             result.beats += beats
             result.status.records_sent += 1
+
+            # Count a subband once however many values clamped
+            if clamps:
+                result.status.count("acc_saturated")
         if result.stalled:
             break
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Galena-IME test case generator
 
+import itertools
 import random
 from pathlib import Path
 
@@ -85,6 +86,10 @@ def random_residual(rng, scale):
     return diagonal + [rng.randint(-scale, scale) for _ in range(12)]
 
 
+def rail_residual(rng):
+    return [TOP] * 4 + [rng.choice((TOP, BOTTOM)) for _ in range(12)]
+
+
 def residual_words(values):
     record = pack_parts(values, model.VALUE_BITS)
     return [(record >> (128 * w)) & ((1 << 128) - 1) for w in range(model.RESIDUAL_BEATS)]
@@ -110,6 +115,8 @@ class Case:
         self.cim_beats = []
         self.resources = 0
         self.sequence = 0
+        self.passes = 1
+        self.saturating = False
 
     def configure(self, slots):
         value = encode_configuration(slots)
@@ -134,11 +141,13 @@ class Case:
         tag = (sequence % 16) << 2 | subband
         self.cim_beats += packet(words[:beats], tag, later_tag)
 
-    def resource(self, slot, subbands, limit=32768, residual_scale=1 << 28, missing=()):
+    def resource(self, slot, subbands, limit=32768, residual_scale=1 << 28, missing=(), residuals=None):
+        residuals = residuals or {}
         sequence = self.channel(slot, random_words(self.rng, model.SUBBAND_BEATS * subbands, limit))
         for subband in range(subbands):
             if subband not in missing:
-                self.residual(sequence, subband, random_residual(self.rng, residual_scale))
+                values = residuals.get(subband) or random_residual(self.rng, residual_scale)
+                self.residual(sequence, subband, values)
         return sequence
 
     def expected(self):
@@ -147,7 +156,20 @@ class Case:
             assert not result.stalled, f"{self.name}: engine stops before the end of the streams"
             assert result.residuals_left == 0, f"{self.name}: residual records left in the queue"
             assert result.status == results[0].status
+            assert bool(result.status.acc_saturated) == self.saturating, f"{self.name}: acc_saturated {result.status.acc_saturated}"
         return results
+
+    def repeated(self, results):
+        if self.passes == 1:
+            return results[0].status
+
+        # Repeat both streams whole, so the sequence numbers must wrap at the end of a pass
+        assert len(self.configurations) == 1 and self.resources % 16 == 0
+        streams = (self.ce_beats * self.passes, self.cim_beats * self.passes)
+        result = model.run(self.configurations[0], *streams)
+        assert not result.stalled and result.residuals_left == 0
+        assert result.beats == results[0].beats * self.passes
+        return result.status
 
     def write(self):
         results = self.expected()
@@ -156,7 +178,8 @@ class Case:
         first_resource = headers[0].resource
         later_vectors = sum(model.PRBS * h.count for h in headers if h.resource != first_resource)
         meta = [len(self.ce_beats), len(self.cim_beats), len(first.beats), first.status.word(),
-                self.resources, later_vectors, len(self.configurations)]
+                self.resources, later_vectors, len(self.configurations), self.passes,
+                self.repeated(results).word()]
 
         write_hex(f"{self.name}.cfg.hex", self.configurations, 297)
         write_hex(f"{self.name}.ce.hex", [encode_input(beat) for beat in self.ce_beats], 36)
@@ -164,10 +187,10 @@ class Case:
         write_hex(f"{self.name}.rec.hex", [encode_result(beat) for beat in first.beats], 20)
         if len(results) > 1:
             write_hex(f"{self.name}.rec_alt.hex", [encode_result(b) for b in results[1].beats], 20)
-        write_hex(f"{self.name}.meta.hex", meta, 16)
+        write_hex(f"{self.name}.meta.hex", meta, 18)
 
         print(f"{self.name}: {len(self.ce_beats)} ce beats, {len(self.cim_beats)} residual beats, "
-              f"{len(headers)} records, status {first.status.word():016x}")
+              f"{len(headers)} records, status {first.status.word():018x}, {self.passes} pass(es)")
         return results
 
 
@@ -221,12 +244,13 @@ def workload():
 def saturate():
     case = Case("saturate", 3)
     rng = case.rng
+    case.saturating = True
 
     # Give every port the same phase, so antennas 0 and 1 reach |g| = 2040
     aligned = model.Slot(8, [model.Hypothesis((2,) * 4, 255)]
                          + [model.Hypothesis((h % 4,) * 4, 255) for h in range(1, 9)])
     strong = model.Slot(4, [random_hypothesis(rng, 255) for _ in range(model.HYPOTHESES)])
-    slots = [aligned, strong, random_slot(rng, 2)] + [random_slot(rng, 1) for _ in range(5)]
+    slots = [aligned, strong] + [random_slot(rng, n) for n in (2, 1, 2, 3, 1, 1)]
     case.configure(slots)
 
     # Drive antenna 1 opposite to antenna 0 so R01 falls
@@ -248,13 +272,117 @@ def saturate():
 
     sequence = case.channel(2, extreme_words(rng, 64))
     case.residual(sequence, 0, [0] * 16)
-    results = case.write()
+
+    # Clamp each value alone, in every lane and position, in both parts and
+    # both directions, at the first, a middle or the last step. Clean
+    # subbands follow clamped ones at once, so a flag left over shows.
+    plan = [
+        (4, [(4, "first", 1), "clean", (0, "middle", 1), "clean"]),
+        (3, [(1, "last", 1), "skip", "clean"]),
+        (5, [(5, "middle", -1), "clean"]),
+        (4, [(6, "first", -1), (7, "last", 1), "clean", (8, "first", 1)]),
+        (3, [(9, "last", -1), "rails", "rails", "rails"]),
+        (4, ["stale", "clean", (10, "middle", -1), "clean"]),
+        (3, [(11, "first", 1), (12, "last", -1), "rails", "rails"]),
+        (4, [(13, "first", -1), "clean", "rails"]),
+        (3, [(14, "middle", 1), (15, "first", 1), "rails", "rails"]),
+        (4, [(2, "last", 1), "clean", (3, "middle", 1)]),
+        (6, ["rails"] * 4),
+        (7, ["rails"] * 4),
+        (3, ["rails", "rails", "clean"]),
+    ]
+    for slot, jobs in plan:
+        clamped_resource(case, slot, slots[slot], jobs)
+
+    # Check every subband that runs against the plan
+    first = case.expected()[0]
+    runs = [job for _, jobs in plan for job in jobs if job not in ("skip", "stale")]
+    wanted = [True, False, True, True, False] + [job != "clean" for job in runs]
+    assert [bool(clamps) for clamps in first.clamps] == wanted
+
+    # Check that the second resource, where the bench resets the core, clamps from its first step
+    assert first.clamps[2][0][0] == 0 and first.clamps[3][0][0] == 0
 
     # Confirm both rails at exponent 24
-    mantissas = [beat[0] for beat in results[0].beats[1:5]]
-    assert (results[0].beats[0][0] >> 9) & 31 == 24
+    mantissas = [beat[0] for beat in first.beats[1:5]]
+    assert (first.beats[0][0] >> 9) & 31 == 24
     assert mantissas[0] & 0xFFFF == 0x7FFF
     assert mantissas[1] & 0xFFFF == 0x8000
+
+    # Repeat the pass until acc_saturated has passed 255, and not by a
+    # multiple of 256 less one, which a counter that wraps would also show
+    per_pass = first.status.acc_saturated
+    case.passes = -(-(model.COUNTER_MAX + 2) // per_pass)
+    assert (case.passes * per_pass) % 256 != 255
+    case.write()
+    assert case.repeated(case.expected()).acc_saturated == model.COUNTER_MAX
+
+
+def clamped_resource(case, slot_index, slot, jobs):
+    rng = case.rng
+    words = []
+    records = []
+    for job in jobs:
+        if job == "stale":
+            records.append(("stale", rail_residual(rng)))
+            continue
+        subband = len(words) // model.SUBBAND_BEATS
+        if job == "rails":
+            values = rail_residual(rng)
+            words += random_words(rng, model.SUBBAND_BEATS)
+        elif job == "clean":
+            values = random_residual(rng, 1 << 28)
+            words += random_words(rng, model.SUBBAND_BEATS)
+        elif job == "skip":
+            values = None
+            words += random_words(rng, model.SUBBAND_BEATS)
+        else:
+            subband_words, values = clamped_subband(rng, slot, *job)
+            words += subband_words
+        if values is not None:
+            records.append((subband, values))
+
+    # Tag a stale record as the last subband of the resource before, so that it is discarded
+    sequence = case.channel(slot_index, words)
+    for subband, values in records:
+        if subband == "stale":
+            tag = ((sequence - 1) % 16) << 2 | 3
+            case.cim_beats += packet(residual_words(values), tag)
+        else:
+            case.residual(sequence, subband, values)
+
+
+def clamped_subband(rng, slot, value, kind, sign):
+    hypotheses = slot.hypotheses[1:slot.count + 1]
+    rail = TOP if sign > 0 else -BOTTOM
+    while True:
+        words = random_words(rng, model.SUBBAND_BEATS)
+        channels = [model.channel_matrix(words, prb) for prb in range(model.PRBS)]
+        steps = [sign * model.outer_product(model.effective_vector(channel, hypothesis))[value]
+                 for channel in channels for hypothesis in hypotheses]
+        sums = list(itertools.accumulate(steps))
+        first = {"first": 0, "middle": len(steps) // 2, "last": len(steps) - 1}[kind]
+
+        # Set the preload so that the value touches the rail before the
+        # chosen step without passing it, and passes it at that step
+        if first == 0:
+            if steps[0] <= 0:
+                continue
+            offset = rail - steps[0] + 1
+        else:
+            peak = max(sums[:first])
+            if peak <= 0 or sums[first] <= peak:
+                continue
+            offset = rail - peak
+        preload = random_residual(rng, 1 << 28)
+        preload[value] = sign * offset
+
+        clamps = model.accumulate(preload, channels, hypotheses).clamps
+        if clamps[0] != (first, value) or any(v != value for _, v in clamps):
+            continue
+        if kind != "middle" and len(clamps) > 1:
+            continue
+        return words, preload
 
 
 def errors():
@@ -316,10 +444,20 @@ def ring():
     slots = [random_slot(rng, n) for n in counts]
     case.configure(slots)
     case.configure([retuned_slot(rng, slot) for slot in slots])
+    case.saturating = True
 
+    # Put R00 of the first resource and R33 of the last at the top rail, so
+    # that both clamp under either configuration
     for slot in range(6):
-        case.resource(slot, rng.randint(1, 2))
-    case.write()
+        residual = random_residual(rng, 1 << 28)
+        if slot in (0, 5):
+            residual[0 if slot == 0 else 3] = TOP
+        case.resource(slot, rng.randint(1, 2), residuals={0: residual})
+    results = case.write()
+
+    flags = [[bool(clamps) for clamps in result.clamps] for result in results]
+    assert flags[0] == flags[1]
+    assert sum(flags[0]) == 2
 
 
 def single():

@@ -76,7 +76,7 @@ module galena_ime #(
   logic                config_acknowledge;
   logic                status_request;
   logic                status_acknowledge;
-  logic [55:0]         status_hold;
+  logic [63:0]         status_hold;
 
   // Covariance banks and signal SRAM
   logic [1:0]          cov_write_enable;
@@ -104,6 +104,7 @@ module galena_ime #(
   logic                residual_discarded;
   logic                subband_skipped;
   logic                resource_dropped;
+  logic                subband_saturated;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -237,7 +238,8 @@ module galena_ime #(
     .record_sent           (record_sent),
     .residual_discarded    (residual_discarded),
     .subband_skipped       (subband_skipped),
-    .resource_dropped      (resource_dropped)
+    .resource_dropped      (resource_dropped),
+    .subband_saturated     (subband_saturated)
   );
 
   // Covariance banks, write-back over result read
@@ -329,7 +331,8 @@ module galena_ime #(
     .residual_discarded (residual_discarded),
     .subband_skipped    (subband_skipped),
     .resource_dropped   (resource_dropped),
-    .record_sent        (record_sent)
+    .record_sent        (record_sent),
+    .subband_saturated  (subband_saturated)
   );
 
 endmodule

@@ -17,7 +17,7 @@ module ime_config (
   // Status crossing
   input  logic                status_request,
   output logic                status_acknowledge,
-  output logic [55:0]         status_hold,
+  output logic [63:0]         status_hold,
 
   // Counter events
   input  logic                ce_dropped,
@@ -25,7 +25,8 @@ module ime_config (
   input  logic                residual_discarded,
   input  logic                subband_skipped,
   input  logic                resource_dropped,
-  input  logic                record_sent
+  input  logic                record_sent,
+  input  logic                subband_saturated
 );
 
   logic                config_request_sync;
@@ -42,6 +43,8 @@ module ime_config (
   logic [4:0][7:0]     event_count;
   logic [15:0]         records_sent;
   logic                records_clk;
+  logic [7:0]          acc_saturated;
+  logic                saturated_clk;
 
   // Request synchronizers
   galena_sync u_config_request_sync (
@@ -144,6 +147,21 @@ module ime_config (
       records_sent <= records_sent + 16'd1;
   end
 
+  // Saturated subband counter, holding at 255
+  galena_clock_gate u_saturated_gate (
+    .clk         (clk),
+    .enable      (reset || (subband_saturated && acc_saturated != 8'hff)),
+    .test_enable (scan_en),
+    .gated_clk   (saturated_clk)
+  );
+
+  always_ff @(posedge saturated_clk) begin
+    if (reset)
+      acc_saturated <= '0;
+    else
+      acc_saturated <= acc_saturated + 8'd1;
+  end
+
   // Status hand-over
   // The acknowledge and the holding register have no reset, so a core reset
   // never cuts short a hand-over that the ring is still completing. The
@@ -163,7 +181,7 @@ module ime_config (
   );
 
   always_ff @(posedge hold_clk) begin
-    status_hold <= {records_sent, event_count};
+    status_hold <= {acc_saturated, records_sent, event_count};
   end
 
 endmodule

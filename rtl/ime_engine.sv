@@ -38,7 +38,8 @@ module ime_engine #(
   input  logic              record_sent,
   output logic              residual_discarded,
   output logic              subband_skipped,
-  output logic              resource_dropped
+  output logic              resource_dropped,
+  output logic              subband_saturated
 );
 
   // Sequencer and residual fetch
@@ -186,7 +187,8 @@ module ime_engine #(
     .preload_word_enable (preload_word_enable),
     .preload_data        (residual_read_data),
     .writeback_record    (writeback_record),
-    .writeback_start     (writeback_start)
+    .writeback_start     (writeback_start),
+    .subband_saturated   (subband_saturated)
   );
 
   ime_signal_averager u_signal_averager (

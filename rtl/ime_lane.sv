@@ -17,7 +17,8 @@ module ime_lane #(
   input  logic [POSITIONS-1:0][39:0]         preload_real,
   input  logic [POSITIONS-1:DIAGONALS][39:0] preload_imag,
   output logic [POSITIONS-1:0][39:0]         writeback_real,
-  output logic [POSITIONS-1:DIAGONALS][39:0] writeback_imag
+  output logic [POSITIONS-1:DIAGONALS][39:0] writeback_imag,
+  output logic                               saturated
 );
 
   function automatic int entry_row(int entry);
@@ -253,6 +254,18 @@ module ime_lane #(
   assign next_real = saturate({addend_real[39], addend_real} + {{17{product_real[23]}}, product_real});
   assign next_imag = saturate({addend_imag[39], addend_imag} + {{17{product_imag[23]}}, product_imag});
 
+  // Overflow conditions of the saturation select
+  logic [40:0] total_real;
+  logic [40:0] total_imag;
+  logic overflow_real;
+  logic overflow_imag;
+  logic [POSITIONS-1:0] position_saturated;
+
+  assign total_real = {addend_real[39], addend_real} + {{17{product_real[23]}}, product_real};
+  assign total_imag = {addend_imag[39], addend_imag} + {{17{product_imag[23]}}, product_imag};
+  assign overflow_real = total_real[40] != total_real[39];
+  assign overflow_imag = total_imag[40] != total_imag[39];
+
   for (genvar position = 0; position < POSITIONS; position++) begin : g_position
     logic accumulate_clk;
     logic writeback_clk;
@@ -319,6 +332,31 @@ module ime_lane #(
 
       assign writeback_imag[position] = shadow_imag;
     end
+
+    // Flag a clamp in the subband, restarting at the first vector
+    // The flag is read at the last write-back copy of the subband. The next
+    // subband's first update of any position comes at that edge or later, so
+    // one flag a position is enough and needs no copy of its own.
+    logic clamped;
+    logic saturated_flag;
+
+    if (position >= DIAGONALS) begin : g_clamp_complex
+      assign clamped = overflow_real || overflow_imag;
+    end else begin : g_clamp_real
+      assign clamped = overflow_real;
+    end
+
+    always_ff @(posedge accumulate_clk) begin
+      if (reset) begin
+        saturated_flag <= 1'b0;
+      end else begin
+        saturated_flag <= clamped || (saturated_flag && !first_tap[position+2]);
+      end
+    end
+
+    assign position_saturated[position] = saturated_flag;
   end
+
+  assign saturated = |position_saturated;
 
 endmodule

@@ -14,7 +14,8 @@ module ime_lanes #(
   input  logic [4:0]       preload_word_enable,
   input  logic [127:0]     preload_data,
   output logic [639:0]     writeback_record,
-  output logic             writeback_start
+  output logic             writeback_start,
+  output logic             subband_saturated
 );
 
   localparam int E = (10 + LANES - 1) / LANES;
@@ -76,6 +77,11 @@ module ime_lanes #(
   // Lane 0 holds the last position, so its copy completes the record
   assign writeback_start = last_tap[E+2];
 
+  // Count the subband at its last copy if any lane clamped
+  logic [LANES-1:0] lane_saturated;
+
+  assign subband_saturated = writeback_start && (|lane_saturated);
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int POSITIONS = (10 - lane + LANES - 1) / LANES;
     localparam int DIAGONALS = lane < 4 ? (4 - lane + LANES - 1) / LANES : 0;
@@ -113,7 +119,8 @@ module ime_lanes #(
       .preload_real   (preload_real),
       .preload_imag   (preload_imag),
       .writeback_real (writeback_real),
-      .writeback_imag (writeback_imag)
+      .writeback_imag (writeback_imag),
+      .saturated      (lane_saturated[lane])
     );
   end
 

@@ -20,15 +20,15 @@ module ime_ring (
   // Status crossing
   output logic           status_request,
   input  logic           status_acknowledge,
-  input  logic [55:0]    status_hold
+  input  logic [63:0]    status_hold
 );
 
   logic [1184:0]        shift_register;
-  logic [63:0]          shift_low;
-  logic [1184:64]       shift_high;
-  logic [55:0]          status_copy;
+  logic [71:0]          shift_low;
+  logic [1184:72]       shift_high;
+  logic [63:0]          status_copy;
   logic [7:0]           update_refused;
-  logic [63:0]          status_word;
+  logic [71:0]          status_word;
   logic                 config_acknowledge_sync;
   logic                 status_acknowledge_sync;
   logic                 update_accept;
@@ -56,7 +56,7 @@ module ime_ring (
   );
 
   // Status word
-  assign status_word = {status_copy[55:40], update_refused, status_copy[39:0]};
+  assign status_word = {status_copy[63:56], status_copy[55:40], update_refused, status_copy[39:0]};
 
   // Shift register, capture over shift
   galena_clock_gate u_shift_low_gate (
@@ -72,7 +72,7 @@ module ime_ring (
     else if (ring_capture)
       shift_low <= status_word;
     else
-      shift_low <= shift_register[64:1];
+      shift_low <= shift_register[72:1];
   end
 
   galena_clock_gate u_shift_high_gate (
@@ -86,7 +86,7 @@ module ime_ring (
     if (ring_reset)
       shift_high <= '0;
     else
-      shift_high <= {ring_in, shift_register[1184:65]};
+      shift_high <= {ring_in, shift_register[1184:73]};
   end
 
   assign shift_register = {shift_high, shift_low};
