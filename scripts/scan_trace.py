@@ -9,6 +9,7 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBdDhHoO][\w]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MODULE = re.compile(r"^\s*(?:primitive|module)\s+(\w+)", re.M)
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
 def message(text):
@@ -68,6 +69,8 @@ class Netlist:
         self.connected_types = set()
         self.instances = {}
         self.links = {}
+        self.drivers = {}
+        self.aliases = {}
 
     def link(self, net, kind, target):
         self.links.setdefault(net, []).append((kind, target))
@@ -100,6 +103,9 @@ class Netlist:
                 position += 1
         if pins:
             self.connected_types.add(cell_type)
+        for pin, net in pins.items():
+            if net and pin in OUTPUT_PINS:
+                self.drivers[net] = (name, cell_type, pin)
         kind = cell_kind(cell_type, pins)
         if kind is None:
             return
@@ -117,6 +123,7 @@ class Netlist:
         source, _ = read_reference(items, split + 1)
         if target and source:
             self.link(source, "assign", target)
+            self.aliases[target] = source
 
 
 def cell_kind(cell_type, pins):
@@ -124,6 +131,8 @@ def cell_kind(cell_type, pins):
         return "flop"
     if cell_type.startswith(("DLL", "DHL")):
         return "latch"
+    if cell_type.startswith("ICG"):
+        return "clock gate"
     if set(pins) == {"A", "Y"}:
         return "inverter" if cell_type.startswith(("INV", "CKINV")) else "buffer"
     return None
@@ -185,6 +194,7 @@ def next_stops(netlist, net, chain_out):
 def trace_chain(netlist, chain, chain_out, owner, failures):
     flops = []
     latches = []
+    sequence = []
     inverters = 0
     net = f"scan_in[{chain}]"
     last = net
@@ -203,8 +213,9 @@ def trace_chain(netlist, chain, chain_out, owner, failures):
             if target != f"scan_out[{chain}]":
                 failures.append(f"chain {chain} ends at {target}")
                 return None
-            return {"flops": flops, "latches": latches, "inverters": inverters}
+            return {"flops": flops, "latches": latches, "sequence": sequence, "inverters": inverters}
         pins = netlist.instances[target][2]
+        sequence.append(target)
         if kind == "latch":
             latches.append(target)
             net = pins.get("Q")
@@ -216,6 +227,102 @@ def trace_chain(netlist, chain, chain_out, owner, failures):
             flops.append(target)
             net = pins.get("QN")
         last = target
+
+
+class ClockTracer:
+    """Trace clock nets back to an input port through buffers, inverters and clock gates."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.roots = {}
+
+    def root(self, net):
+        """Return the clock port of a net and whether the net is inverted from it, or raise ValueError."""
+        if net is None:
+            raise ValueError("the clock pin is not connected")
+        path = []
+        inverted = False
+        current = net
+        while current not in self.roots:
+            path.append((current, inverted))
+            if len(path) > 256:
+                raise ValueError(f"net {net} is more than 256 cells from a port")
+            port = self.netlist.ports.get(current)
+            if port is not None and port[0] == "input":
+                self.roots[current] = (current, False)
+                path.pop()
+                break
+            if current in self.netlist.aliases:
+                current = self.netlist.aliases[current]
+                continue
+            driver = self.netlist.drivers.get(current)
+            if driver is None:
+                raise ValueError(f"net {current} has no driver")
+            name, cell_type, _ = driver
+            kind, pins = None, {}
+            if name in self.netlist.instances:
+                _, kind, pins = self.netlist.instances[name]
+            if kind in ("buffer", "inverter"):
+                current = pins.get("A")
+                inverted ^= kind == "inverter"
+            elif kind == "clock gate":
+                current = pins.get("CLK")
+            else:
+                raise ValueError(f"net {current} is driven by {name} ({cell_type}), not a buffer, inverter or clock gate")
+            if current is None:
+                raise ValueError(f"{name} ({cell_type}) has no clock input")
+        port, end_inverted = self.roots[current]
+        for step, step_inverted in path:
+            self.roots[step] = (port, end_inverted ^ inverted ^ step_inverted)
+        return self.roots[net]
+
+    def name(self, net):
+        port, inverted = self.root(net)
+        return f"{port} inverted" if inverted else port
+
+
+def check_clocks(netlist, chains, failures):
+    """Check that every change of clock along a chain passes through a lockup latch on the launching clock."""
+    tracer = ClockTracer(netlist)
+    counts = {}
+    hops = 0
+    for chain, found in enumerate(chains):
+        if found is None:
+            continue
+        previous = None
+        previous_clock = None
+        between = []
+        for name in found["sequence"]:
+            _, kind, pins = netlist.instances[name]
+            try:
+                clock = tracer.name(pins.get("CLK"))
+            except ValueError as error:
+                failures.append(f"chain {chain}, the clock of {name} cannot be traced to a port: {error}")
+                break
+            if kind == "latch":
+                between.append((name, clock))
+                continue
+            counts[clock] = counts.get(clock, 0) + 1
+            if previous is not None and clock != previous_clock:
+                hops += 1
+                if not between:
+                    failures.append(f"chain {chain} changes clock from {previous_clock} to {clock} between {previous} and {name} with no lockup latch")
+                elif all(latch_clock != previous_clock for _, latch_clock in between):
+                    latches = ", ".join(f"{latch} on {latch_clock}" for latch, latch_clock in between)
+                    failures.append(f"chain {chain} changes clock from {previous_clock} to {clock} between {previous} and {name}, but its lockup latch is not on {previous_clock} ({latches})")
+                else:
+                    latches = ", ".join(latch for latch, _ in between)
+                    message(f"chain {chain} passes from {previous_clock} to {clock} after {previous} through lockup latch {latches}")
+            elif between:
+                latches = ", ".join(latch for latch, _ in between)
+                message(f"chain {chain} has lockup latch {latches} between two flops on {clock}")
+            previous = name
+            previous_clock = clock
+            between = []
+    summary = ", ".join(f"{count} on {clock}" for clock, count in sorted(counts.items()))
+    changes = "1 change" if hops == 1 else f"{hops} changes"
+    message(f"scan flop clocks traced to their ports: {summary}, {changes} of clock along the chains")
+    return counts
 
 
 def model_names(paths):
@@ -291,8 +398,9 @@ def main():
         inversions = len(flops) + found["inverters"]
         ends = f"{flops[0]} .. {flops[-1]}" if flops else "none"
         message(f"{chain:>5} {len(flops):>6} {found['inverters']:>9} {inversions:>10} {len(found['latches']):>6}  {ends}")
-        for latch in found["latches"]:
-            message(f"chain {chain} passes through lockup latch {latch}")
+
+    # Check every change of clock along the chains
+    check_clocks(netlist, chains, failures)
 
     # Check balance and coverage
     lengths = [len(found["flops"]) for found in chains if found is not None]

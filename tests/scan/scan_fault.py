@@ -59,6 +59,42 @@ def tie_test_enable(text, instance):
     return text[:start] + "1'b0" + text[end:]
 
 
+def remove_lockup(text, netlist_path, chains):
+    """Remove the first lockup latch on the chains and wire its input straight to its output's loads."""
+    netlist = scan_trace.read_netlist(netlist_path, "galena_ime")
+    chain_out = {f"scan_out[{chain}]" for chain in range(chains)}
+    owner = {}
+    latch = None
+    for chain in range(chains):
+        failures = []
+        found = scan_trace.trace_chain(netlist, chain, chain_out, owner, failures)
+        if found is None:
+            fail(f"chain {chain} cannot be traced: {failures[0]}")
+        if found["latches"] and latch is None:
+            latch = found["latches"][0]
+            print(f"scan-fault: chain {chain} passes through lockup latch {latch}")
+    if latch is None:
+        fail("no chain passes through a lockup latch")
+
+    # Take the latch out
+    data_start, data_end = find_pin(text, latch, "D")
+    output_start, output_end = find_pin(text, latch, "Q")
+    data = text[data_start:data_end]
+    output = text[output_start:output_end].strip()
+    header = re.compile(r"^[ \t]*\w+[ \t]+\\?" + re.escape(latch) + r"\s+\(", re.M).search(text)
+    end = text.index(";", header.end()) + 1
+    text = text[:header.start()] + text[end:].lstrip("\n")
+
+    # Move the latch's loads onto its input net
+    load = re.compile(r"\.(\w+)\(\s*" + re.escape(output) + r"(?=[\s)])\s*\)")
+    text, loads = load.subn(lambda found: f".{found.group(1)}({data})", text)
+    if loads == 0:
+        fail(f"lockup latch {latch} drives nothing")
+    count = "load" if loads == 1 else f"{loads} loads"
+    print(f"scan-fault: lockup latch {latch} removed, its {count} moved from {output} to {data.strip()}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -66,13 +102,17 @@ def main():
     faults = parser.add_mutually_exclusive_group(required=True)
     faults.add_argument("--swap", type=int, metavar="CHAIN", help="swap the SI nets of two neighbouring flops of a chain")
     faults.add_argument("--gate", metavar="INSTANCE", help="tie the SE pin of a clock gate low")
+    faults.add_argument("--lockup", action="store_true", help="remove the lockup latch and join its input to its loads")
     parser.add_argument("--position", type=int, default=200, help="position in the chain of the first swapped flop")
+    parser.add_argument("--chains", type=int, default=24)
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as stream:
         text = stream.read()
     if arguments.swap is not None:
         text = swap_scan_inputs(text, arguments.netlist, arguments.swap, arguments.position)
+    elif arguments.lockup:
+        text = remove_lockup(text, arguments.netlist, arguments.chains)
     else:
         text = tie_test_enable(text, arguments.gate)
     with open(arguments.output, "w") as stream:
