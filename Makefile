@@ -130,13 +130,16 @@ check-floorplan-fault:
 
 # Continuous integration
 
+# The base is built to global placement and patched there, with the new RTL synthesized beside it
 .PHONY: flow-ci
-flow-ci: global-place
+flow-ci:
+	$(MAKE) --no-print-directory -j 2 synth base-place
+	$(MAKE) --no-print-directory eco-place
 	$(MAKE) --no-print-directory check-flow PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 include checks.mk
-include views.mk clock.mk scan.mk picture.mk
+include views.mk clock.mk scan.mk picture.mk eco.mk
 
 # Verification and sign-off
 
@@ -182,8 +185,8 @@ ROUTED_CHECKS := views-check views-check-fault scan-sim reset-sim slvt-share che
 
 .PHONY: signoff signoff-run routed-checks check-routed check-routed-fault
 
-# Build to GDS and views, then run the sign-off and the routed-design checks
-signoff: finish
+# Build the base, apply the ECO, write the views, then run the sign-off and the routed-design checks
+signoff: eco
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \

@@ -3,6 +3,7 @@
 PICTURE_WORK := build/picture
 PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
 PICTURE_RUN ?=
+PICTURE_IMAGES ?= doc/images
 UNIT_DB ?= $(FLOW_RESULTS)/3_place.odb
 UNIT_FAULT_DB := $(PICTURE_WORK)/unit_fault.odb
 
@@ -11,12 +12,12 @@ UNIT_FAULT_DB := $(PICTURE_WORK)/unit_fault.odb
 # Require a run label for the title
 picture:
 	@if [ -z '$(PICTURE_RUN)' ]; then echo "FAIL picture: give the run label as PICTURE_RUN"; exit 1; fi
-	@mkdir -p $(PICTURE_WORK) doc/images
+	@mkdir -p $(PICTURE_WORK) $(PICTURE_IMAGES)
 	@rm -f $(PICTURE_WORK)/shapes.tsv
 	UNIT_DB=$(PICTURE_DB) UNIT_SHAPES=$(PICTURE_WORK)/shapes.tsv UNIT_REPORT=$(PICTURE_WORK)/picture_cells.txt \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/unit_cells.tcl 2>&1 | tee $(PICTURE_WORK)/shapes.log
-	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_WORK)/shapes.tsv doc/images/layout.png \
-	  --small doc/images/layout_small.png --run '$(PICTURE_RUN)' --database $(notdir $(PICTURE_DB))
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_WORK)/shapes.tsv $(PICTURE_IMAGES)/layout.png \
+	  --small $(PICTURE_IMAGES)/layout_small.png --run '$(PICTURE_RUN)' --database $(notdir $(PICTURE_DB))
 
 unit-cells:
 	@mkdir -p $(PICTURE_WORK)

@@ -37,6 +37,9 @@ ADDED_COLOURS = {
     "Tie cells": 0xB0B0B0,
     "Taps": 0xDADADA,
 }
+ECO_COLOUR = 0xFF00FF
+SPARE_COLOUR = 0xFFFFFF
+MARK_FRAME_COLOUR = 0x000000
 EDGE_COLOURS = {"west": 0x00429D, "north": 0x006D2C, "east": 0x93003A, "south": 0x6A3D9A}
 TRACK_COLOUR = 0xDCE9F5
 MACRO_COLOUR = 0x202020
@@ -58,6 +61,7 @@ def colour_of(unit):
 die = None
 macros, tracks, pins = [], [], []
 cells = {}
+eco_cells = []
 with open(arguments.shapes) as shapes:
     for line in shapes:
         kind, *fields = line.rstrip("\n").split("\t")
@@ -74,12 +78,15 @@ with open(arguments.shapes) as shapes:
             continue
         elif kind == "cell":
             cells.setdefault(fields[0], []).append(box)
+        elif kind == "eco":
+            eco_cells.append(box)
         else:
             raise SystemExit(f"layout-picture: unknown line in {arguments.shapes}: {line.strip()}")
 if die is None or not macros or not tracks or not pins or not cells:
     raise SystemExit(f"layout-picture: {arguments.shapes} lacks the die, macros, tracks, pins or cells")
-print(f"layout-picture: {sum(len(boxes) for boxes in cells.values())} cells, {len(macros)} macros, "
-      f"{len(tracks)} reserved tracks, {len(pins)} pins")
+spare_cells = cells.pop("Spare cells", [])
+print(f"layout-picture: {sum(len(boxes) for boxes in cells.values()) + len(spare_cells)} cells, {len(macros)} macros, "
+      f"{len(tracks)} reserved tracks, {len(pins)} pins, {len(eco_cells)} ECO cells, {len(spare_cells)} spare cells")
 
 # Stroke font of the viewer, which scales with the layout
 FONT = 2
@@ -90,17 +97,29 @@ def text_width(string, height):
     return len(string) * height * CHARACTER_WIDTH
 
 
-def draw(text_height, legend_below):
+def draw(text_height, text_pixels, legend_below):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("galena_ime")
     layers = []
     extent = db.DBox(die)
 
-    def layer(colour, fill=True, frame_width=0):
+    def layer(colour, fill=True, frame_width=0, frame_colour=None):
         index = layout.layer(len(layers), 0)
-        layers.append((index, colour, fill, frame_width))
+        layers.append((index, colour, fill, frame_width, colour if frame_colour is None else frame_colour))
         return top.shapes(index)
+
+    # Grow each cell to a mark of at least the given size and merge the marks that touch
+    # One frame then surrounds each group instead of a frame per cell.
+    def marks(boxes, size):
+        region = db.Region()
+        for box in boxes:
+            centre = box.center()
+            width = max(box.width(), size) / 2
+            height = max(box.height(), size) / 2
+            grown = db.DBox(centre.x - width, centre.y - height, centre.x + width, centre.y + height)
+            region.insert(grown.to_itype(layout.dbu))
+        return region.merged()
 
     def text(string, x, y, height, vertical=False):
         label = db.DText(string, db.DTrans(db.DTrans.R90 if vertical else db.DTrans.R0, db.DVector(x, y)))
@@ -115,6 +134,8 @@ def draw(text_height, legend_below):
     die_frame = layer(0x404040, fill=False, frame_width=1)
     track_lines = layer(TRACK_COLOUR)
     unit_shapes = {unit: layer(colour_of(unit)) for unit in cells}
+    spare_marks = layer(SPARE_COLOUR, frame_width=1, frame_colour=MARK_FRAME_COLOUR)
+    eco_marks = layer(ECO_COLOUR, frame_width=1, frame_colour=MARK_FRAME_COLOUR)
     pin_marks = {edge: layer(colour) for edge, colour in EDGE_COLOURS.items()}
     macro_frames = layer(MACRO_COLOUR, fill=False, frame_width=3)
     # Give the text layer a white frame and the text its own colour, because the viewer marks each text origin with a dot in the frame colour
@@ -127,6 +148,11 @@ def draw(text_height, legend_below):
     for unit, boxes in cells.items():
         for box in boxes:
             unit_shapes[unit].insert(box)
+
+    # Mark the spare cells and the ECO's cells over the units, large enough to be seen at any width
+    pixel = text_height / text_pixels
+    spare_marks.insert(marks(spare_cells, 6 * pixel))
+    eco_marks.insert(marks(eco_cells, 4 * pixel))
 
     # Draw each macro with its wrapper name along it
     for wrapper, box in macros:
@@ -154,10 +180,16 @@ def draw(text_height, legend_below):
     # Title above the die
     text(f"Galena-IME, {arguments.run} ({arguments.database})", die.left, die.top + mark + text_height, text_height * 1.3)
 
-    # Collect the legend
+    # Collect the legend, with the ECO's entries only where the database has such cells
+    eco_entries = []
+    if eco_cells:
+        eco_entries.append((eco_marks, f"ECO cells ({len(eco_cells):,})"))
+    if spare_cells:
+        eco_entries.append((spare_marks, f"Spare cells ({len(spare_cells):,})"))
     legend = [
         ("Units", [(unit_shapes[unit], unit) for unit in cells if unit not in ADDED_COLOURS]),
         ("Added by the flow", [(unit_shapes[unit], unit) for unit in cells if unit in ADDED_COLOURS]),
+        ("Version 1.1 ECO", eco_entries),
         ("Pins", [(pin_marks[edge], f"{edge.capitalize()} pins: {', '.join(sorted(edges[edge]))}")
                   for edge in EDGE_COLOURS if edge in edges]),
         ("Floorplan", [(macro_frames, "SRAM macro"), (track_lines, "Reserved M7 tracks, one in three")]),
@@ -174,6 +206,8 @@ def draw(text_height, legend_below):
         x = die.right + mark + 3 * text_height
         y = die.top - text_height
         for heading, entries in legend:
+            if not entries:
+                continue
             y -= step * 0.3
             text(heading, x, y, text_height * 1.1)
             y -= step * 1.1
@@ -196,10 +230,10 @@ def draw(text_height, legend_below):
     view = lay.LayoutView()
     view.show_layout(layout, False)
     view.clear_layers()
-    for index, colour, fill, frame_width in layers:
+    for index, colour, fill, frame_width, frame_colour in layers:
         properties = lay.LayerProperties()
         properties.source = f"{layout.get_info(index).layer}/0@1"
-        properties.frame_color = colour
+        properties.frame_color = frame_colour
         properties.fill_color = colour
         properties.dither_pattern = 0 if fill else 1
         properties.width = frame_width if frame_width else 1
@@ -233,7 +267,7 @@ for path, width, text_pixels, legend_below in [
     if path is None:
         continue
     text_height = text_pixels / (width / (die.width() * (1.0 if legend_below else 1.4)))
-    view, bounds = draw(text_height, legend_below)
+    view, bounds = draw(text_height, text_pixels, legend_below)
     height = round(width * bounds.height() / bounds.width())
     view.save_image_with_options(path, width, height, 0, 2, 0, bounds, False)
     stamp_generator(path)

@@ -35,10 +35,41 @@ set added {
   "Scan ports and lockups"  {^scan_(in|out)_[0-9]+_buffer$|^scan_lockup_[0-9]+$}
 }
 
+# Spare cell islands of the version 1.1 ECO, named by island and kind at the top level
+set spare_pattern {^spare_[0-9]+_[a-z]+[0-9]*$}
+
+# Cells that the version 1.1 ECO adds, by their name without escapes
+# The patch names its cells, and the new registers keep their RTL names.
+# Bits 63:56 of the holding and copy registers are new in version 1.1.
+set eco_kinds {
+  "Patch cells" {
+    {(^|/)eco_cell[0-9]+$}
+  }
+  "New registers" {
+    {(^|/)acc_saturated\[[0-9]+\]}
+    {(^|[/.])saturated_flag(\[|\$|$)}
+    {(^|/)u_saturated_gate/}
+    {(^|/)status_(hold|copy)\[(5[6-9]|6[0-3])\]}
+  }
+}
+
+proc eco_kind_of {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {kind patterns} $::eco_kinds {
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} { return $kind }
+    }
+  }
+  return ""
+}
+
 proc class_of {inst} {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
     return "Fill"
+  }
+  if {[regexp $::spare_pattern [$inst getName]]} {
+    return "Spare cells"
   }
   if {[$master getType] eq "CORE_WELLTAP" || [string match {TAPCELL*} [$master getName]]} {
     return "Taps"
@@ -65,6 +96,9 @@ proc class_of {inst} {
 # Classify every standard cell
 set cells [dict create]
 set area [dict create]
+set eco_cells [dict create]
+set eco_area [dict create]
+set eco_members {}
 set strays {}
 set unplaced {}
 set standard_cells 0
@@ -91,6 +125,14 @@ foreach inst [$block getInsts] {
   dict incr cells $class
   dict incr area $class [expr {[$master getWidth] * [$master getHeight]}]
   lappend members($class) $inst
+
+  # Count the ECO's cells again, for a table of their own
+  set eco_kind [eco_kind_of $inst]
+  if {$eco_kind ne ""} {
+    dict incr eco_cells [list $class $eco_kind]
+    dict incr eco_area $class [expr {[$master getWidth] * [$master getHeight]}]
+    lappend eco_members $inst
+  }
 }
 if {[llength $unplaced]} {
   fail "[llength $unplaced] standard cells are not placed, first: [join [lrange $unplaced 0 4] {, }]"
@@ -106,7 +148,7 @@ foreach {class patterns} $units {
   if {$class eq "Lane preload"} { lappend order {*}$lanes }
   lappend order $class
 }
-lappend order {*}[dict keys $added] "Tie cells" "Taps" "Fill"
+lappend order {*}[dict keys $added] "Spare cells" "Tie cells" "Taps" "Fill"
 
 # Reconcile the rows with the database
 set counted [tcl::mathop::+ 0 {*}[dict values $cells]]
@@ -139,9 +181,32 @@ foreach class $order {
 }
 lappend lines [format "%-26s %8d %12.1f %6.1f%%" Total [expr {$standard_cells - $fill_count}] $cell_area 100.0]
 lappend lines [format "%-26s %8d %12.1f" "Fill, not in the total" $fill_count [expr {$fill_area / double($dbu * $dbu)}]]
+
+# Print the ECO's cells by unit, already counted in the rows above
+lappend lines ""
+set eco_total [tcl::mathop::+ 0 {*}[dict values $eco_cells]]
+if {$eco_total == 0} {
+  lappend lines "ECO: no patch cells and no registers of version 1.1"
+} else {
+  lappend lines [format "%-26s %8s %10s %12s" "ECO, by unit" Patch Registers "Area (um2)"]
+  set eco_sums {0 0 0.0}
+  foreach class $order {
+    if {![dict exists $eco_area $class]} continue
+    set row {}
+    foreach kind [dict keys $eco_kinds] {
+      lappend row [expr {[dict exists $eco_cells [list $class $kind]] ? [dict get $eco_cells [list $class $kind]] : 0}]
+    }
+    lappend row [expr {[dict get $eco_area $class] / double($dbu * $dbu)}]
+    set eco_sums [lmap sum $eco_sums value $row { expr {$sum + $value} }]
+    lappend lines [format "%-26s %8d %10d %12.1f" $class {*}$row]
+  }
+  lappend lines [format "%-26s %8d %10d %12.1f" "ECO total" {*}$eco_sums]
+}
 foreach line $lines { puts $line }
 puts [format "unit-cells: %d standard cells in %d rows match the database, with %d macros (%.1f um2) left out" \
   $standard_cells [llength $order] [llength $macros] $macro_area]
+set spare_count [expr {[dict exists $cells {Spare cells}] ? [dict get $cells {Spare cells}] : 0}]
+puts "unit-cells: $eco_total ECO cells are also counted in their units, and $spare_count spare cells in a row of their own"
 
 if {[info exists ::env(UNIT_REPORT)]} {
   set report [open $::env(UNIT_REPORT) w]
@@ -202,6 +267,11 @@ if {[info exists ::env(UNIT_SHAPES)]} {
     foreach inst $members($class) {
       puts $shapes "cell\t$class\t[box [$inst getBBox]]"
     }
+  }
+
+  # Repeat the ECO's cells, for the marks over their units
+  foreach inst $eco_members {
+    puts $shapes "eco\t[eco_kind_of $inst]\t[box [$inst getBBox]]"
   }
   close $shapes
   puts "unit-cells: wrote $::env(UNIT_SHAPES) with $tracks reserved tracks"

@@ -1,0 +1,12 @@
+# Parasitics of the base
+
+# Extract in a session of its own
+# Extraction reorders the routed wires in memory, and a detailed route in the same session then reads every
+# untouched net as violating (862,313 violations at 30% of the first pass of the routed base).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_base.odb 5_eco_base.sdc
+set_thread_count $::env(NUM_CORES)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_before.spef
+file delete $::env(DESIGN_NAME).totCap
