@@ -31,9 +31,13 @@ A case ``NAME`` is a set of files in ``tests/cases/`` that ``$readmemh`` can rea
      - As ``NAME.rec.hex``, with every resource run under the second configuration. Present only where ``NAME.cfg.hex`` has two lines.
    * - ``NAME.meta.hex``
      - figure
-     - Line 0: channel-estimate beats. Line 1: residual beats. Line 2: expected result beats. Line 3: expected status word, with ``update_refused`` at 0. Line 4: resources. Line 5: interferer vectors of every resource but the first. Line 6: configurations.
+     - 18 digits. Line 0: channel-estimate beats. Line 1: residual beats. Line 2: expected result beats. Line 3: expected 72-bit status word after one pass, with ``update_refused`` at 0. Line 4: resources. Line 5: interferer vectors of every resource but the first. Line 6: configurations. Line 7: passes. Line 8: expected status word after every pass.
 
 The expected files assume that every beat of both streams is delivered in file order, that the first configuration is in place before the first packet, and, for ``rec_alt``, the second. Timing does not change the expected records, because pairing, dropping and skipping depend only on the order of each stream.
+
+A case with more than one pass is sent that many times in a row, both streams repeated whole. It holds a multiple of 16 resources, so that the sequence numbers run on across the repeat, and every pass gives the records of ``NAME.rec.hex`` again. The generator runs the model on the repeated streams to write line 8 and fails if any pass differs from the first. Only ``saturate`` has more than one pass.
+
+The generator also fails if ``acc_saturated`` is not 0 in any case but ``saturate`` and ``ring``, so every other run checks that the counter stays at 0.
 
 Testbench runs
 --------------
@@ -45,9 +49,9 @@ Every run asserts both resets at power-up, shifts the first configuration into t
 * every result record matches ``NAME.rec.hex`` bit for bit, or, for a case with two configurations, that all records of a resource match one of ``NAME.rec.hex`` and ``NAME.rec_alt.hex``, and that no resource after the first one on the second list goes back to the first,
 * ``ce_tready``, ``cim_tready`` and ``rec_tvalid`` are low from the second rising ``clk`` edge after ``rst_n`` falls to the fourth edge after it rises, and a beat offered in the next cycle is taken,
 * ``rec_tvalid``, ``rec_tdata`` and ``rec_tlast`` hold while ``rec_tready`` is low, except in the reset window,
-* the status word captured at the end equals meta line 3, with ``update_refused`` set to the refusals that the run provokes.
+* the status word captured at the end equals meta line 3 (line 8 in ``saturate``) in all 72 bits, with ``update_refused`` set to the refusals that the run provokes.
 
-A status word captured in mid-run must have no 8-bit counter above its final value, and a ``records_sent`` that the output had reached within the 16 ``ring_clk`` cycles before the capture. A run stops at the first error with a line that gives the cycle, the record, the beat and the expected value, followed by ``BENCH FAIL``. A missing case file or a line count that disagrees with the meta file fails the run, and so does a stretch of 12,000 cycles with no transfer on any stream, or the watchdog.
+The bench reads the status word bit 0 first, right after a capture, and shifts 71 times. A status word captured in mid-run must have no 8-bit counter above its final value, and a ``records_sent`` that the output had reached within the 16 ``ring_clk`` cycles before the capture. ``acc_saturated`` is held to its final value in the ring case too, because the generator makes every subband of that case clamp alike under both configurations. A run stops at the first error with a line that gives the cycle, the record, the beat and the expected value, followed by ``BENCH FAIL``. A missing case file or a line count that disagrees with the meta file fails the run, and so does a stretch of 12,000 cycles with no transfer on any stream, or the watchdog.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +75,8 @@ A status word captured in mid-run must have no 8-bit counter above its final val
      - The 4-cycle PRB, R5
    * - ``saturate``
      - saturate
-     - Sends full-scale channels and residual values near both rails, which drive the accumulators into ``sat40`` and the exponent to 24.
-     - Saturation at every step, normalization
+     - Sends full-scale channels and residual values near both rails, which drive the accumulators into ``sat40`` and the exponent to 24, and clamps every accumulator value alone in its own subband (see "Saturation counter"). Resets the core 20 cycles after the second record, while the second resource runs and after the first resource has counted one clamped subband. With the core still in reset it updates the configuration and reads the status word, which must be 0 in all 72 bits. It then sends the case again from the start and checks the status word, ``acc_saturated`` at 37 included. Then sends the case six more times and checks meta line 8, in which ``acc_saturated`` has stopped at 255 after 259 clamped subbands.
+     - Saturation at every step, normalization, ``acc_saturated`` and its reset
    * - ``errors``
      - errors
      - Short and long packets on both streams, missing and surplus residual records and a slot with ``n`` = 0, with 20% gaps on both inputs and ``rec_tready`` high 75% of the time. Captures the status in mid-run and checks every counter at the end. Then raises ``test_mode`` and asserts both resets, which must act before the next edge of their clock.
@@ -91,8 +95,8 @@ A status word captured in mid-run must have no 8-bit counter above its final val
      - Record queue, output hold, R14
    * - ``ring``
      - ring
-     - Shifts the second configuration while resources run, and releases the held packets so that one resource straddles the update. Updates and shifts at one edge, then updates again while the request is pending. The last resource must run with the second configuration and ``update_refused`` must be 1.
-     - Copy between resources, refusal, R2, R14, R16
+     - Shifts the second configuration while resources run, and releases the held packets so that one resource straddles the update. Updates and shifts at one edge, then updates again while the request is pending. The last resource must run with the second configuration and ``update_refused`` must be 1. The first and the last resource each clamp one subband under either configuration, so the final status must show ``acc_saturated`` at 2, which a capture that left bits 71:64 alone would not give.
+     - Copy between resources, refusal, capture of bits 71:64, R2, R14, R16, E1
    * - ``core_reset``
      - short
      - Sends the case, then starts it again and stops both streams a few beats into their first packet. With ``rec_tready`` low and a record waiting, asserts ``rst_n`` alone. In reset it updates the ring, shifts one bit and updates again, which must be refused. After the reset the first update must be copied and the case must come out exact, with ``update_refused`` at 1.
@@ -102,7 +106,118 @@ A status word captured in mid-run must have no 8-bit counter above its final val
      - Holds the core in reset with a request pending and resets the ring. No record may leave until a new configuration, whose shift starts in the first ring cycle after the reset, is updated. Then resets the ring while an update is acknowledged and updates in the first cycle after it, which must clear ``enable`` and stop selection. After a new configuration it updates and resets the ring alone while resources run, with every ring input high during the reset, and captures the status in the first cycle after it, which must be 0.
      - Ring reset alone, R2, R12, R15
 
+Saturation counter
+------------------
+
+The ``saturate`` case holds 16 resources, so that it can be repeated. Its first three are the arithmetic corners: full-scale channels with eight and four interferers on residual values near both rails, which clamp in three of their four subbands, and a resource with a zero residual that does not clamp. In the other 13 resources each of the 16 accumulator values is clamped alone in one subband. The generator draws random channel data for that subband and sets the value's residual so that the value touches its rail without passing it before the chosen step and passes it at that step. It keeps a draw only if the model shows no other value clamped, and for the first and last step no second clamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Values
+     - Lane
+     - Position
+     - Clamped alone
+   * - 0, 4 and 5, 12 and 13
+     - 0
+     - 0, 1, 2
+     - 0 upward at the middle step, 4 (real) upward at the first step, 5 (imaginary) downward at the middle step, 12 (real) downward at the last step, 13 (imaginary) downward at the first step
+   * - 1, 6 and 7, 14 and 15
+     - 1
+     - 0, 1, 2
+     - 1 upward at the last step, 6 (real) downward at the first step, 7 (imaginary) upward at the last step, 14 (real) upward at the middle step, 15 (imaginary) upward at the first step
+   * - 2, 8 and 9
+     - 2
+     - 0, 1
+     - 2 upward at the last step, 8 (real) upward at the first step, 9 (imaginary) downward at the last step
+   * - 3, 10 and 11
+     - 3
+     - 0, 1
+     - 3 upward at the middle step, 10 (real) downward at the middle step, 11 (imaginary) upward at the first step
+
+The first step is the preload step. Diagonal values only grow, so they are clamped at the middle or last step. These subbands run with one, two or three interferers. A clean subband follows a clamped one at once in each position, within a resource and across a resource boundary, so a flag that is not restarted at the first vector shows as an extra count. The rest of the case is 18 subbands with every value at a rail, which clamp from the first step, a subband skipped for a missing record between a clamped and a clean subband, and an older record with values at the rails that must be discarded without a count. One pass clamps 37 of its 49 subbands.
+
 The testbench does not see when a late subband starts, when a packet buffer is freed or any latency inside the engine, and it leaves ``scan_en`` and ``scan_in`` at 0 and raises ``test_mode`` only at the end of ``errors``.
+
+Mutants and inserted faults
+---------------------------
+
+The sign-off's mutation check draws its own mutants from the RTL text, 30 over all modules and 20 more in control logic, and the project does not choose them. The few lines that version 1.1 adds are unlikely to be drawn, and the draw of the version 1.1 function checks (see "Results of version 1.1") holds none of them. The new logic is therefore covered by faults of the project's own. Each is a patch in ``tests/faults/`` that breaks one line of the version 1.1 RTL, and each but ``flag_reset_lost`` has a ``[[fault]]`` entry in ``signoff/galena_ime.toml``. The sign-off's faults check applies every patch to its own copy of the project, repeats the 11 runs on it, and passes a fault only when a run that passes on the clean copy fails. You run it alone with ``signoff run signoff/galena_ime.toml --only faults -j 4``, which takes about 20 minutes.
+
+The table gives the verdicts of that command (``signoff`` 1.6d) on the version 1.1 RTL with this testbench, the saturate run's status read in reset included. It passed with 20 of 20 faults caught in 1,264 s, and the clean copy passed every run. A fault in the flags or the count shows as a wrong ``acc_saturated`` in the status word at the end of the first pass of ``saturate`` or at the end of ``ring``. The stop at 255 and bit 71 show only after the last pass of ``saturate``, and a fault in the counter's reset shows in the status word that ``saturate`` reads with the core in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Patch
+     - What it breaks
+     - Runs that fail
+   * - ``imag_ignored``
+     - A lane's flag ignores the imaginary part of its entries.
+     - ``saturate``
+   * - ``real_ignored``
+     - A lane's flag ignores the real part of its off-diagonal entries.
+     - ``saturate``
+   * - ``diagonal_off``
+     - Diagonal entries never set their flag.
+     - ``saturate``, ``ring``
+   * - ``no_restart``
+     - A flag is not restarted at its subband's first vector.
+     - ``saturate``, ``ring``
+   * - ``preload_missed``
+     - A flag ignores a clamp at the first step (preload plus product).
+     - ``saturate``
+   * - ``positive_only``
+     - The real overflow condition sees only the upper rail.
+     - ``saturate``
+   * - ``negative_only``
+     - The imaginary overflow condition sees only the lower rail.
+     - ``saturate``
+   * - ``lane0_dropped``
+     - Lane 0's flags are left out of the count.
+     - ``saturate``, ``ring``
+   * - ``lane3_dropped``
+     - Lane 3's flags are left out of the count.
+     - ``saturate``, ``ring``
+   * - ``sample_early``
+     - The flags are sampled one cycle before lane 0's last write-back copy.
+     - ``saturate``
+   * - ``no_stop``
+     - ``acc_saturated`` wraps instead of stopping at 255.
+     - ``saturate``
+   * - ``stop_254``
+     - ``acc_saturated`` stops at 254.
+     - ``saturate``
+   * - ``counter_reset_lost``
+     - ``acc_saturated`` keeps its value in reset.
+     - ``saturate`` (read in reset)
+   * - ``counter_enable_no_reset``
+     - The enable of the counter's clock gate leaves out the internal reset.
+     - ``saturate`` (read in reset)
+   * - ``hold_zero``
+     - The holding register takes 0 for ``acc_saturated``.
+     - ``saturate``, ``ring``
+   * - ``hold_bit7_low``
+     - Bit 71 of the holding register is stuck at 0.
+     - ``saturate``
+   * - ``hold_bit0_high``
+     - Bit 64 of the holding register is stuck at 1.
+     - every run
+   * - ``ring_word_zero``
+     - The ring's status word has 0 at bits 71:64.
+     - ``saturate``, ``ring``
+   * - ``capture_low64``
+     - A capture loads shift register bits 63:0 and leaves bits 71:64 as they were (design review, row E1).
+     - every run but ``ring_reset``
+   * - ``shift_skips_64``
+     - The shift path through bits 72 to 64 is misaligned.
+     - every run
+   * - ``flag_reset_lost``
+     - A lane's flag keeps its value in reset.
+     - none, no entry in the configuration
+
+No run can catch ``flag_reset_lost``, and no port-level test can. The flags never reach a port. They reach ``acc_saturated`` only at a subband's last write-back copy, and every flag has by then been restarted at its entry's first update in that subband. A core reset drops the subband in flight, so a flag left set by the reset is overwritten before it is read, under any sequence of inputs. The saturate run reads the status word in reset, which checks the reset of ``acc_saturated`` given in the core reset table of the Galena-IME interface (section "Resets"), but it cannot show the flags. A bench that read them would need a path into the RTL, and the netlists that the gate-level runs of the same bench simulate do not have that path. The fault therefore stays a listed miss. Its patch is kept, and it has no ``[[fault]]`` entry, because the faults check fails on a fault that no run catches. A run of the check on that patch alone (``signoff`` 1.6d, from a copy of the configuration with that one entry) failed with "no item of bench went from pass to fail".
 
 Gate-level checks
 -----------------
@@ -116,4 +231,37 @@ Two further simulations run on netlists rather than the RTL, each with Icarus Ve
 Results of run I
 ----------------
 
-In the sign-off of run I the 11 testbench runs passed on the RTL, and again on the synthesized and the final netlist, each from three seeds and from an all-ones start. Coverage reached 915 of 915 lines and 306 of 306 branches. The mutation check caught 30 of 30 mutants and 20 of 20 control mutants. By its rule it set aside 22 drawn mutants without proof and drew others in their place, because each of them changed only an SRAM's idle pins, unused reads or word order, or scan mode. ``make scan-sim`` and ``make reset-sim`` passed on the final netlist of the same run.
+In the sign-off of run I the 11 testbench runs of version 1.0 passed on the RTL, and again on the synthesized and the final netlist, each from three seeds and from an all-ones start. Coverage reached 915 of 915 lines and 306 of 306 branches. The mutation check caught 30 of 30 mutants and 20 of 20 control mutants. By its rule it set aside one drawn mutant without proof and drew another in its place, because it changed only an address pin of ``u_sig_ram`` (mutant 22 in its list). ``make scan-sim`` and ``make reset-sim`` passed on the final netlist of the same run.
+
+Results of version 1.1
+----------------------
+
+The function checks of version 1.1 ran with ``signoff`` 1.6d on the version 1.1 RTL and the cases of this version, in three runs:
+
+* the first run, ``signoff run signoff/galena_ime.toml --only design,bench,coverage,mutants -j 4``, on this testbench before the saturate run read the status word in reset,
+* the second run, ``signoff run signoff/galena_ime.toml --only design,bench,coverage -j 4``, on the testbench as it stands,
+* the faults run, ``signoff run signoff/galena_ime.toml --only faults -j 4``, on the testbench as it stands.
+
+Each gave SIGNOFF PARTIAL with every check that it ran passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 64 22
+
+   * - Check
+     - Result
+     - Run
+   * - Bench
+     - 11 of 11 runs pass, 8.8 s of RTL simulation in all. ``test=saturate`` takes 52,070 cycles (51,050 in the first run), ``FIGURE vector_interval`` is 3.00.
+     - second, also passed in the first
+   * - Coverage
+     - 924 of 924 lines and 310 of 310 branches
+     - first and second
+   * - Mutants
+     - 30 of 30 and 20 of 20 control mutants caught, none of them in the logic that version 1.1 adds. The same mutant as in run I (an address bit of ``u_sig_ram``) was set aside by the check's rule and redrawn.
+     - first
+   * - Faults
+     - 20 of 20 faults caught in 1,264 s (see "Mutants and inserted faults")
+     - faults run
+
+The mutation check was not repeated on the testbench as it stands. Gate-level simulation, ``make scan-sim`` and ``make reset-sim`` were not part of these runs. The status read in reset uses only the ring ports, so the gate-level runs of the bench can make it as well.

@@ -116,3 +116,93 @@ reason = "asynchronous ring reset into its two-flop synchronizer"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the DLLx1 lockup latch where a scan chain passes from ring_clk flops to clk flops"
+
+# Version 1.1 is an ECO on the routed layout of version 1.0, rebuilt from its release commit
+[frozen]
+start = "build/base/src/build/flow/results/asap7/galena_ime/base/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline"]
+except = ["FILLER*"]
+reason = "the ECO removes the filler cells and places them again around the new cells"
+
+# Faults in the saturation counter of version 1.1
+# tests/faults/flag_reset_lost.patch has no entry, because a flag left set by a
+# reset is overwritten at its subband's first update and never reaches a port.
+[[fault]]
+patch = "tests/faults/imag_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/real_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/diagonal_off.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/preload_missed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/positive_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/negative_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane0_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane3_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sample_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_stop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stop_254.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/counter_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/counter_enable_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_bit7_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_bit0_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_word_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/capture_low64.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/shift_skips_64.patch"
+fails = "bench"

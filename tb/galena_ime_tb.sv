@@ -13,6 +13,7 @@ module galena_ime_tb;
   localparam int RESOURCE_DEPTH = 1024;
   localparam int PROGRESS_LIMIT = 12000;
   localparam int STATUS_AGE = 16;
+  localparam int STATUS_BITS = 72;
 
   // Run options
   string test_name = "basic";
@@ -117,14 +118,16 @@ module galena_ime_tb;
   logic [79:0] rec_main [REC_DEPTH];
   logic [79:0] rec_alt [REC_DEPTH];
   logic [1187:0] config_lines [4];
-  logic [67:0] meta [8];
+  logic [75:0] meta [10];
 
   int ce_count = 0;
   int cim_count = 0;
   int record_lines [2] = '{0, 0};
   int config_count = 0;
   bit alt_present = 1'b0;
-  logic [63:0] expected_status = '0;
+  logic [STATUS_BITS-1:0] expected_status = '0;
+  logic [STATUS_BITS-1:0] repeated_status = '0;
+  int case_passes = 1;
 
   // Resources and residual packets found in the streams
   int resource_count = 0;
@@ -170,6 +173,8 @@ module galena_ime_tb;
   int match_list = 0;
   int match_taken = 0;
   int records_total = 0;
+  int stream_passes = 1;
+  int pass_index = 0;
   int unsigned tlast_count = 0;
   longint record_end_cycle [RECORD_DEPTH];
   int record_resource [RECORD_DEPTH];
@@ -240,10 +245,14 @@ module galena_ime_tb;
     base = {"tests/cases/", case_name};
 
     require_file({base, ".meta.hex"});
-    for (int i = 0; i < 8; i++) meta[i] = {4'hf, 64'h0};
+    for (int i = 0; i < 10; i++) meta[i] = {4'hf, 72'h0};
     $readmemh({base, ".meta.hex"}, meta);
-    for (int i = 0; i < 7; i++)
-      if (meta[i][67:64] != 0) fail($sformatf("%s.meta.hex has no line %0d", case_name, i));
+    for (int i = 0; i < 9; i++)
+      if (meta[i][75:72] != 0) fail($sformatf("%s.meta.hex has no line %0d", case_name, i));
+    case_passes = int'(meta[7][31:0]);
+    if (case_passes < 1 || (case_passes > 1 && meta[4] % 16 != 0))
+      fail($sformatf("%s.meta.hex gives %0d passes over %0d resources, expected one pass or whole rounds of 16 sequence numbers",
+                     case_name, case_passes, meta[4]));
 
     require_file({base, ".cfg.hex"});
     for (int i = 0; i < 4; i++) config_lines[i] = {3'b111, 1185'b0};
@@ -286,7 +295,8 @@ module galena_ime_tb;
       while (record_lines[1] < REC_DEPTH && rec_alt[record_lines[1]][79:65] == 0) record_lines[1]++;
     end
 
-    expected_status = meta[3][63:0];
+    expected_status = meta[3][71:0];
+    repeated_status = meta[8][71:0];
     find_resources();
     assign_records(0);
     if (alt_present) assign_records(1);
@@ -405,6 +415,15 @@ module galena_ime_tb;
     int record;
     bit found;
 
+    // Start the next pass of a repeated case
+    if (pass_index + 1 < stream_passes && records_complete()) begin
+      pass_index++;
+      match_mode = 0;
+      match_resource = -1;
+      match_list = 0;
+      match_taken = 0;
+    end
+
     if (match_resource >= 0 && match_taken < resource_records[match_list][match_resource]) begin
       record = resource_first[match_list][match_resource] + match_taken;
       if (record_difference(match_list, record) >= 0) begin
@@ -475,6 +494,10 @@ module galena_ime_tb;
     return alt_present && match_mode == 0 && rest_empty(1, match_resource + 1);
   endfunction
 
+  function automatic bit all_records_received();
+    return records_complete() && pass_index + 1 >= stream_passes;
+  endfunction
+
   function automatic void restart_matching();
     record_fill = 0;
     match_mode = 0;
@@ -482,6 +505,7 @@ module galena_ime_tb;
     match_list = 0;
     match_taken = 0;
     records_total = 0;
+    pass_index = 0;
   endfunction
 
   // Sample handshakes and count reset edges
@@ -692,30 +716,27 @@ module galena_ime_tb;
   // Capture and read the status word
   // Bits 63:48 must lie between the records sent STATUS_AGE ring cycles
   // before the capture and those sent by the first read.
-  task automatic ring_read_status(bit align, output logic [63:0] word, output int unsigned sent_low, output int unsigned sent_high);
+  task automatic ring_read_status(bit align, output logic [STATUS_BITS-1:0] word, output int unsigned sent_low, output int unsigned sent_high);
     if (align) @(negedge ring_clk);
     sent_low = (ring_cycle > STATUS_AGE) ? sent_history[(ring_cycle - 1 - STATUS_AGE) % 64] : 0;
     ring_tick(1'b0, 1'b0, 1'b1, 1'b0);
     sent_high = tlast_count;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < STATUS_BITS; i++) begin
       word[i] = ring_out;
-      if (i < 63) ring_tick(1'b1, 1'b0, 1'b0, 1'b0);
+      if (i < STATUS_BITS - 1) ring_tick(1'b1, 1'b0, 1'b0, 1'b0);
     end
     ring_idle();
   endtask
 
-  function automatic string status_text(logic [63:0] word);
-    return $sformatf("ce_dropped %0d, cim_dropped %0d, residual_discarded %0d, subband_skipped %0d, resource_dropped %0d, update_refused %0d, records_sent %0d",
-                     word[7:0], word[15:8], word[23:16], word[31:24], word[39:32], word[47:40], word[63:48]);
+  function automatic string status_text(logic [STATUS_BITS-1:0] word);
+    return $sformatf("ce_dropped %0d, cim_dropped %0d, residual_discarded %0d, subband_skipped %0d, resource_dropped %0d, update_refused %0d, records_sent %0d, acc_saturated %0d",
+                     word[7:0], word[15:8], word[23:16], word[31:24], word[39:32], word[47:40], word[63:48], word[71:64]);
   endfunction
 
-  task automatic check_status(int refused);
-    logic [63:0] word;
-    logic [63:0] wanted;
+  task automatic check_status_word(logic [STATUS_BITS-1:0] wanted);
+    logic [STATUS_BITS-1:0] word;
     int unsigned sent_low;
     int unsigned sent_high;
-    wanted = expected_status;
-    wanted[47:40] = refused;
     repeat (STATUS_AGE + 8) @(negedge ring_clk);
     ring_read_status(1'b0, word, sent_low, sent_high);
     if (word !== wanted)
@@ -724,11 +745,18 @@ module galena_ime_tb;
       note($sformatf("status %s", status_text(word)));
   endtask
 
+  task automatic check_status(int refused);
+    logic [STATUS_BITS-1:0] wanted;
+    wanted = expected_status;
+    wanted[47:40] = refused;
+    check_status_word(wanted);
+  endtask
+
   // Check a status word captured in mid-run
   // No 8-bit counter may pass its final value, and records_sent must be a
   // count that the output really showed within the stated age.
   task automatic check_status_midrun(bit align, int refused_max, bit exact);
-    logic [63:0] word;
+    logic [STATUS_BITS-1:0] word;
     int unsigned sent_low;
     int unsigned sent_high;
     int unsigned sent;
@@ -741,6 +769,10 @@ module galena_ime_tb;
           fail($sformatf("status in mid-run: counter %0d is %0d, above its expected final value %0d", f, word[8 * f +: 8], expected_status[8 * f +: 8]));
     if (word[47:40] > refused_max)
       fail($sformatf("status in mid-run: update_refused %0d, expected at most %0d", word[47:40], refused_max));
+
+    // Each case clamps the same subbands under both of its configurations
+    if (word[71:64] > expected_status[71:64])
+      fail($sformatf("status in mid-run: acc_saturated %0d, above its expected final value %0d", word[71:64], expected_status[71:64]));
     if (exact && sent != sent_high[15:0])
       fail($sformatf("status in mid-run: records_sent %0d with the output stalled, expected %0d", sent, sent_high));
     if (!exact && (sent < sent_low[15:0] || sent > sent_high[15:0]))
@@ -833,7 +865,7 @@ module galena_ime_tb;
   task automatic wait_done();
     note("waiting for every result record");
     last_progress = cycle;
-    while (!(records_complete() && ce_index >= ce_count && cim_index >= cim_count) && !failed) begin
+    while (!(all_records_received() && ce_index >= stream_passes * ce_count && cim_index >= stream_passes * cim_count) && !failed) begin
       @(negedge clk);
       check_progress("waiting for the last result record");
     end
@@ -859,20 +891,69 @@ module galena_ime_tb;
     check_status(0);
   endtask
 
+  // Saturate the accumulators
+  // The first pass is cut by a core reset while the second resource runs,
+  // after the first resource has counted, and sent again from the start.
+  // The case is then repeated until acc_saturated has passed 255.
+  task automatic run_saturate();
+    if (case_passes < 2) begin
+      fail($sformatf("case %s runs once, so acc_saturated cannot reach 255", case_name));
+      return;
+    end
+    ce_limit = ce_count;
+    cim_limit = cim_count;
+    rec_ready_mode = 0;
+    power_up();
+    configure(0);
+
+    // Reset the core in mid-resource
+    // The shift register still holds configuration 0, so an update in reset
+    // brings it back once the core leaves reset.
+    wait_records(2, "waiting for the first resource's records");
+    repeat (20) @(negedge clk);
+    core_reset_assert();
+    restart_streams();
+    @(negedge ring_clk);
+    ring_tick(1'b0, 1'b1, 1'b0, 1'b0);
+    ring_idle();
+    note("configuration 0 updated with the core in reset");
+
+    // Read the counters with the core still in reset
+    // The status hand-over goes on during a core reset, so a word captured
+    // now must show every core counter cleared, acc_saturated included.
+    note("reading the status with the core in reset");
+    check_status_word('0);
+    repeat (3) @(negedge ring_clk);
+    core_reset_release();
+
+    // Check the count of one pass
+    wait_done();
+    check_status(0);
+
+    // Check the count after every pass
+    wrap = 1'b1;
+    stream_passes = case_passes;
+    ce_limit = case_passes * ce_count;
+    cim_limit = case_passes * cim_count;
+    note($sformatf("sending the case %0d more times", case_passes - 1));
+    wait_done();
+    check_status_word(repeated_status);
+  endtask
+
   // Check the reset bypass in test mode
   // With test_mode high each internal reset follows its pin, so the handshake
   // outputs fall before any clk edge and the shift register clears at the
   // first ring_clk edge instead of the second.
   task automatic check_test_mode_reset();
-    logic [63:0] word;
+    logic [STATUS_BITS-1:0] word;
     int unsigned sent_low;
     int unsigned sent_high;
     int lowest;
 
     ring_read_status(1'b1, word, sent_low, sent_high);
     lowest = 0;
-    while (lowest < 64 && !word[lowest]) lowest++;
-    if (lowest == 64) begin
+    while (lowest < STATUS_BITS && !word[lowest]) lowest++;
+    if (lowest == STATUS_BITS) begin
       fail("status word is 0, so the test mode ring reset cannot be seen");
       return;
     end
@@ -953,6 +1034,10 @@ module galena_ime_tb;
     int partial;
     int whole;
 
+    if (expected_status[71:64] != 0) begin
+      fail($sformatf("case %s has clamped subbands, so the count after withholding records is not known", case_name));
+      return;
+    end
     partial = -1;
     for (int k = 0; k < resource_count - 2 && partial < 0; k++)
       if (resource_records[0][k] >= 2) partial = k;
@@ -1011,7 +1096,7 @@ module galena_ime_tb;
     check_status_midrun(1'b1, 0, 1'b1);
 
     // Release with random ready and long stalls
-    while (!failed && !(records_complete() && ce_index >= ce_count && cim_index >= cim_count)) begin
+    while (!failed && !(all_records_received() && ce_index >= ce_count && cim_index >= cim_count)) begin
       rec_ready_mode = 1;
       rec_ready_percent = 40;
       repeat (1500) @(negedge clk);
@@ -1131,7 +1216,7 @@ module galena_ime_tb;
   endtask
 
   task automatic run_ring_reset();
-    logic [63:0] word;
+    logic [STATUS_BITS-1:0] word;
     int unsigned sent_low;
     int unsigned sent_high;
     longint start;
@@ -1210,7 +1295,7 @@ module galena_ime_tb;
     ring_update_pulse();
     ring_reset_pulse(1'b1);
     ring_read_status(1'b0, word, sent_low, sent_high);
-    if (word !== 64'h0)
+    if (word !== '0)
       fail($sformatf("status captured in the first cycle after the ring reset: %s, expected 0", status_text(word)));
     else
       note("status captured in the first cycle after the ring reset is 0");
@@ -1248,6 +1333,7 @@ module galena_ime_tb;
     limit_ns = 40000.0 + 3.0 * 12500.0 + 4.0 * (ce_count + cim_count + 2 * record_lines[0]) + 8.0 * real'(meta[5]);
     if (test_name == "late") limit_ns += 4000.0 * real'(cim_packet_count);
     if (test_name == "core_reset") limit_ns += 4.0 * (ce_count + cim_count + record_lines[0]);
+    if (test_name == "saturate") limit_ns += case_passes * (4.0 * (ce_count + cim_count + 2 * record_lines[0]) + 8.0 * real'(meta[5]));
     fork
       watchdog(limit_ns);
     join_none
@@ -1256,7 +1342,7 @@ module galena_ime_tb;
       "workload": run_workload();
       "basic": run_plain(0, 100, 1'b0);
       "single": run_plain(0, 100, 1'b0);
-      "saturate": run_plain(0, 100, 1'b0);
+      "saturate": run_saturate();
       "errors": begin
         run_plain(20, 75, 1'b1);
         check_test_mode_reset();
