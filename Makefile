@@ -131,9 +131,15 @@ check-floorplan-fault:
 # Continuous integration
 
 # The base is built to global placement and patched there, with the new RTL synthesized beside it
+# The two run as shell jobs, since make's -j would reach the flow's own goals, which must run in order.
 .PHONY: flow-ci
 flow-ci:
-	$(MAKE) --no-print-directory -j 2 synth base-place
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory synth > build/ci-synth.log 2>&1 & synth_pid=$$!; \
+	$(MAKE) --no-print-directory base-place || status=1; \
+	if ! wait $$synth_pid; then echo "flow-ci: synthesis of the new RTL failed"; tail -20 build/ci-synth.log; status=1; fi; \
+	exit $$status
 	$(MAKE) --no-print-directory eco-place
 	$(MAKE) --no-print-directory check-flow PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb

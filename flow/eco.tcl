@@ -22,6 +22,7 @@ proc eco_report {label} {
   report_tns -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
   foreach corner [sta::scenes] {
+    puts "ECO $label at $corner:"
     report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
     report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
   }
