@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, and again later from the plan and the requirements alone. Its revised sections on the floorplan, the clock tree and scan, and sizing were reviewed once more in the same way (rows R17 to R24). Each row below is a fault shown with a concrete case, the fix that the specification carries, and the test or run that covers it. Bench runs are named as the testbench names them (``test=errors`` and so on).
+The plan was reviewed against the statement of work before design work began, and again later from the plan and the requirements alone. Its revised sections on the floorplan, the clock tree and scan, and sizing were reviewed once more in the same way (rows R17 to R24), and so was its section on version 1.1, the saturation counter built as an ECO on the released layout (rows E1 to E5). Each row below is a fault shown with a concrete case, the fix that the specification carries, and the test or run that covers it. Bench runs are named as the testbench names them (``test=errors`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,28 @@ The plan was reviewed against the statement of work before design work began, an
      - low
      - Sign-off times every path with propagated clocks, so the budget is only a guide. Run I's port registers spread 31.8 ps at SS.
      - Setup in the sign-off, ``make clock-report``
+   * - E1
+     - Shift register bits 71:64 sat in the ring's upper group, whose clock gate is closed on every capture edge. A patch that replaced only their data cones would leave a capture unable to load them, so ``acc_saturated`` would never reach ``ring_out``.
+     - high
+     - The eight flops move to the gate that takes a capture, in the RTL (``shift_low`` is now bits 71:0) and in the patch, which renames them and connects each to the nearest copy of ``u_ring/u_shift_low_gate``. The ``[frozen]`` exceptions list their new clock leaves.
+     - ``test=ring``, which reads the status word after a saturating resource, the ``capture_low64`` fault, and the gate-level bench on the final netlist
+   * - E2
+     - The post-route round of the version 1.0 attempts, run on a database routed in another session, rerouted every net (about 858,000 violations in the first pass) or left the SRAM inputs at -11.6 ps of hold.
+     - high
+     - The round follows the incremental sequence (fillers removed, incremental global routing opened, edits, detailed placement with every unchanged cell locked, wires destroyed only on nets whose pins changed, incremental routing closed, detailed routing, fillers). It extracts the base in a session of its own, because extraction before a detailed route in one session made the router read the untouched wires as violating.
+     - The ECO stage's dry run on the base with an empty edit list (run record "Functional ECO for version 1.1"), with the ``[frozen]`` figures and the slack before and after
+   * - E3
+     - The synthesized base has plain flops, one gate per group and no chains, so a patch written for the routed database would not apply to it, and CI would prove a netlist that is not shipped.
+     - medium
+     - The patch names only registers, clock gate instances and named nets, and finds the rest by structure and by simulation, each simulated match proved by the solver. CI applies it to the base's stitched netlist after global placement and proves that against the new RTL's netlist in place of the unpatched proof.
+     - CI's equivalence check of the patched stitched netlist (``make logic-early``) and the CI time in the README
+   * - E4
+     - A new ``ring_clk`` flop stitched into its nearest chain, a ``clk`` chain, would make a hop between the clocks with no lockup latch. Hold between the clocks is cut in both modes and a zero-delay shift passes, while shift can fail on silicon by the difference in insertion delay.
+     - high
+     - A new flop joins a chain after a flop of its own clock, so a ``ring_clk`` flop lands ahead of the lockup latch. The shift simulation traces every scan cell's clock to its port and fails a chain that changes clock without a lockup latch.
+     - ``make scan-sim`` and its fault run on a copy with the lockup latch removed, which must fail
+   * - E5
+     - A spare flop with every input tied, clock included, is an unclocked register at sign-off, and if stitched it never shifts, so its chain fails the shift simulation.
+     - medium
+     - Each spare flop takes its clock from the nearest ``clk`` leaf net and ``scan_en`` on its scan enable, has its D tied, joins a ``clk`` chain and counts in the balance. It is not dont_touch, while the spare gates are.
+     - The sign-off's constrained and clocks checks, and ``make scan-sim`` on the final netlist
