@@ -312,6 +312,9 @@ proc spare_unit {name} {
 }
 
 # Build each island
+set supply_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
+if {$supply_net eq "NULL" || $ground_net eq "NULL"} { error "Spare cells: no VDD or VSS net" }
 set report [open $::env(SPARE_REPORT) w]
 puts $report "island,cell,master,x,y"
 set used_links [dict create]
@@ -409,9 +412,15 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     $to_input connect $scan_net
     dict incr lengths $chain
 
-    # Keep the gates and the tie cell as they are
-    # The flop stays free, because a dont_touch sink stops the clock tree builder.
+    # Connect the supplies, then keep the gates and the tie cell as they are
+    # global_connect skips dont_touch cells, so their supply pins are connected here. The flop stays free,
+    # because a dont_touch sink stops the clock tree builder.
     dict for {kind inst} $island_cells {
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type eq "POWER"} { $iterm connect $supply_net }
+        if {$type eq "GROUND"} { $iterm connect $ground_net }
+      }
       if {$kind ne "flop"} { $inst setDoNotTouch 1 }
     }
     set centre_x [expr {$centre_x / $island_size}]
