@@ -191,8 +191,26 @@ ROUTED_CHECKS := views-check views-check-fault scan-sim reset-sim slvt-share che
 
 .PHONY: signoff signoff-run routed-checks check-routed check-routed-fault
 
-# Build the base, apply the ECO, write the views, then run the sign-off and the routed-design checks
-signoff: eco
+# A second round repairs on the extracted wires of the first
+# The first round's repair sees the new nets only through wire-load models, so its slews and the hold of the moved
+# ring flops are met only once their wires are extracted.
+REPAIR_COMMAND = cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_repair_base.odb && \
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/5_repair_base.sdc && \
+	cp $(FLOW_RESULTS)/5_eco_after.spef $(FLOW_RESULTS)/5_repair_before.spef && \
+	$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" $(ECO_SETTINGS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_repair && \
+	$(OPENROAD) -python -no_init -no_splash scripts/eco_wires.py $(BASE_DB) $(FLOW_RESULTS)/6_1_fill.odb \
+	  --list $(ECO_WORK)/route/rerouted_repair.txt && \
+	$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_final.sdc do-6_report do-gds
+
+STAGES_AFTER_eco := eco-repair
+
+.PHONY: eco-repair
+eco-repair: eco
+	$(call run_stage,eco-repair,eco,flow/eco_repair.tcl scripts/eco_wires.py,$(FLOW_RESULTS)/6_final.gds,$(REPAIR_COMMAND))
+
+# Build the base, apply the ECO and its repair round, write the views, then run the sign-off and the routed-design checks
+signoff: eco-repair
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \

@@ -64,5 +64,7 @@ def main():
     return 0
 
 
+# OpenROAD's Python reports any SystemExit as an error, so only a failure exits
 if __name__ == "__main__":
-    sys.exit(main())
+    if main():
+        sys.exit(1)
