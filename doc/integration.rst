@@ -1,7 +1,9 @@
 Galena-IME integration
 ======================
 
-Galena-IME is the NZP-CSI-RS interference measurement engine of the modem, hardened as the block ``galena_ime`` on ASAP7 for 941 ps (1.0625 GHz) at the slow corner. The modem places two copies, one per carrier group, and each copy has its own clocks, resets, streams, register ring and scan ports. The views that you place and time are described in the Galena-IME hand-off views, and what the ports carry is given in the Galena-IME interface. Measured figures below come from run L, the release run of version 1.0, from which the views were written (README, section "Status").
+Galena-IME is the NZP-CSI-RS interference measurement engine of the modem, hardened as the block ``galena_ime`` on ASAP7 for 941 ps (1.0625 GHz) at the slow corner. The modem places two copies, one per carrier group, and each copy has its own clocks, resets, streams, register ring and scan ports. The views that you place and time are described in the Galena-IME hand-off views, and what the ports carry is given in the Galena-IME interface. Measured figures below come from run L, the release run of version 1.0, from which the views of version 1.0 were written (README, section "Status").
+
+Version 1.1 adds one status counter, ``acc_saturated``, and is built as an ECO on the routed layout of version 1.0 (run M, record "Functional ECO for version 1.1"). The ECO keeps the outline, the pins and their order and the power grid of version 1.0, and it holds version 1.0's cells locked in place while it places its own. It also adds spare cells for later metal-only changes. The changes that concern you are the status word, the scan chain lengths and the spare cells, and the sections below give them. A figure of version 1.1 names run M. The clock arrival, power and IR drop figures were not measured again on run M, and its timing is given in its run record.
 
 Outline and orientation
 -----------------------
@@ -251,17 +253,24 @@ Each reset is asserted and released asynchronously at its pin, and the block syn
      - from the second rising ``ring_clk`` edge after the fall to the fourth after the rise
      - the core, its active table and the running resource
 
+Status word
+-----------
+
+The status word that a ring capture takes is 72 bits wide in version 1.1. The new counter ``acc_saturated`` is at bits 71:64, above the seven counters of version 1.0, and a capture loads shift register bits 71:0. It counts the subbands in which an accumulator clamped, which the result records do not show. The Galena-IME interface gives every field and the capture in section "Register ring".
+
+Read the word from ``ring_out`` right after a capture, bit 0 first, with 71 shifts. Software written for version 1.0 that reads 64 bits still gets bits 63:0 as before and misses only the new counter.
+
 Scan
 ----
 
 The block has full scan in 24 chains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, with a ``BUFx2_ASAP7_75t_L`` behind each port. For shift, hold ``scan_en`` and ``test_mode`` at 1 and run ``clk`` and ``ring_clk`` together at 10 ns (100 MHz) from one tester source. ``scan_en`` also enables every clock gate, and ``test_mode`` makes ``rst_n`` and ``ring_rst_n`` drive the internal resets directly, so the tester controls the resets as plain inputs. In operation hold both at 0, because the block is timed with both at 0. Change them only with a full 10 ns before the next clock edge, which is the bound that ``constraints/flow.sdc`` gives them. No sign-off mode times their change.
 
-The 12,060 scan flops of the frozen netlist (runs H and I) are cut into 12 chains of 503 and 12 of 502 by ``flow/scan_stitch.tcl`` and again by ``flow/scan_reorder.tcl``. The ``ring_clk`` flops come first, so the chains at the low indices hold only ``ring_clk`` flops and one chain passes to ``clk`` through a DLLx1 lockup latch on the clock of its last ``ring_clk`` flop. Every stage inverts, because the SDFH flops have only an inverting output, so a chain of odd length gives back the inverse of what was shifted in.
+In version 1.0 the 12,060 scan flops of the frozen netlist (runs H to L) are cut into 12 chains of 503 and 12 of 502 by ``flow/scan_stitch.tcl`` and again by ``flow/scan_reorder.tcl``. The ``ring_clk`` flops come first, so the chains at the low indices hold only ``ring_clk`` flops and one chain passes to ``clk`` through a DLLx1 lockup latch on the clock of its last ``ring_clk`` flop. Every stage inverts, because the SDFH flops have only an inverting output, so a chain of odd length gives back the inverse of what was shifted in.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chains, version 1.0
      - Flops each
      - Clock
      - ``scan_out`` gives
@@ -284,10 +293,267 @@ The 12,060 scan flops of the frozen netlist (runs H and I) are cut into 12 chain
 
 The split between the clocks is that of runs H and I, in which ``scan_in[0]`` to ``scan_in[4]`` and ``scan_out[0]`` to ``scan_out[3]`` end on ``ring_clk`` flops. The latch adds no shift cycle, so a pattern takes 503 shift cycles. The shift time and the choice of 24 chains are derived in the Galena-IME floorplan, section "Scan chain plan".
 
+In version 1.1 the patch adds 34 scan flops and the spare cells 45 more, so the chains of run M hold 12,139 flops. Each new flop joins a chain after a flop on its own clock, and each spare flop goes between two neighbouring ``clk`` flops. The eight new ``ring_clk`` flops are on chains 0 to 3, so the split between the clocks stays as above and chain 4 keeps the only lockup latch. The chains now hold 505 to 507 flops, and a pattern takes 507 shift cycles. The lengths below are those that run M's ECO log reports after the spare flops were stitched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains, version 1.1
+     - Flops each
+     - Clock
+     - ``scan_out`` gives
+   * - 0 to 3
+     - 505
+     - ``ring_clk``
+     - the inverse of the bits shifted in
+   * - 4
+     - 507
+     - ``ring_clk``, then ``clk`` after the lockup latch
+     - the inverse of the bits shifted in
+   * - 5, 6 and 9
+     - 507
+     - ``clk``
+     - the inverse of the bits shifted in
+   * - 8, 18, 21, 22 and 23
+     - 505
+     - ``clk``
+     - the inverse of the bits shifted in
+   * - 7, 10 to 17, 19 and 20
+     - 506
+     - ``clk``
+     - the bits as shifted in
+
+Spare cells
+-----------
+
+Version 1.1 carries spare cells for later metal-only changes, placed by the ECO of run M (``flow/eco_spares.tcl``). There are 45 islands of 11 cells, 495 cells in all, which is 0.52% of the 94,581 cells and SRAMs of the patched design, taps left out. Every island contains the same cells, all from the LVT library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+   * - ``SDFHx1_ASAP7_75t_L``, scan flop
+     - 1
+   * - ``TIELOx1_ASAP7_75t_L``, the island's tie cell
+     - 1
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 1
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+
+The inputs of an island's gates are tied to the output of the island's ``TIELOx1``, and the gate outputs are left open. The gates and the tie cell are dont_touch, so no repair or sizing step changes them. The flop is not dont_touch, because a dont_touch sink stops the clock tree builder. It takes its clock from the leaf net of the nearest ``clk`` flop and its scan enable from that flop's ``scan_en`` net, and its D input is tied low. Its scan input and its ``QN`` output are stitched into a ``clk`` chain between two neighbouring ``clk`` flops, so it shifts with the rest of the chain and counts in the chain lengths above. To use a spare flop, you move its D input off the tie net and take its ``QN`` to the new logic, which leaves the chain as it is.
+
+The nearest leaf is the output of a clock gate for 44 of the 45 spare flops, and only the flop of island 24 is on an ungated leaf. A spare flop on a gated leaf is clocked only while that gate is enabled in operation, and in shift, where ``scan_en`` opens every gate. A change that needs a free-running clock must therefore move the flop's clock pin in metal, to an ungated leaf or to the clock input of the gate.
+
+The table gives the lower-left corner of each island's flop, in um from the lower-left corner of the unmirrored die, and the unit of the nearest ``clk`` flop. The other ten cells of an island lie within 3.8 um of its flop, except in island 18, where they spread over 7.4 um (x plus y, between lower-left corners). ``make eco`` writes every spare cell's place to ``build/eco/route/spares.csv`` and lists each island's chain and clock leaf in the ECO log (``5_eco.log``). The rows below were generated from run M's ``spares.csv`` and the ``near`` lines of its ECO log by this command:
+
+::
+
+   python3 -c 'import csv, re, sys; near = dict(re.findall(r"island (\d+) at .* near (\S+)", open(sys.argv[2]).read())); print("\n".join("   * - %s\n     - %s\n     - %s\n     - ``%s``" % (r["island"], r["x"], r["y"], near[r["island"]]) for r in csv.DictReader(open(sys.argv[1])) if r["master"].startswith("SDF")))' build/eco/route/spares.csv build/flow/logs/asap7/galena_ime/base/5_eco.log
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Flop x (um)
+     - Flop y (um)
+     - Nearest unit
+   * - 0
+     - 14.634
+     - 18.090
+     - ``u_ce_ingest``
+   * - 1
+     - 42.066
+     - 17.010
+     - ``u_engine/u_precoder``
+   * - 2
+     - 82.458
+     - 18.090
+     - ``u_engine/u_precoder``
+   * - 3
+     - 95.418
+     - 18.630
+     - ``u_engine/u_precoder``
+   * - 4
+     - 121.122
+     - 17.550
+     - ``u_engine/u_precoder``
+   * - 5
+     - 149.310
+     - 18.090
+     - ``u_engine/u_precoder``
+   * - 6
+     - 173.124
+     - 18.090
+     - ``u_engine/u_lanes``
+   * - 7
+     - 201.852
+     - 17.550
+     - ``u_result/u_sinr``
+   * - 8
+     - 230.796
+     - 18.090
+     - ``u_result/u_sinr``
+   * - 9
+     - 14.634
+     - 51.030
+     - ``u_engine/u_precoder``
+   * - 10
+     - 42.336
+     - 49.950
+     - ``u_engine/u_precoder``
+   * - 11
+     - 82.458
+     - 49.950
+     - ``u_engine/u_precoder``
+   * - 12
+     - 96.228
+     - 50.490
+     - ``u_engine/u_precoder``
+   * - 13
+     - 122.958
+     - 50.490
+     - ``u_engine/u_lanes``
+   * - 14
+     - 150.930
+     - 49.680
+     - ``u_engine/u_lanes``
+   * - 15
+     - 172.044
+     - 49.950
+     - ``u_engine/u_lanes``
+   * - 16
+     - 201.852
+     - 50.490
+     - ``u_result/u_sinr``
+   * - 17
+     - 229.122
+     - 48.870
+     - ``u_result/u_sinr``
+   * - 18
+     - 13.824
+     - 85.590
+     - ``u_cim_ingest``
+   * - 19
+     - 41.796
+     - 82.350
+     - ``u_engine/u_precoder``
+   * - 20
+     - 68.688
+     - 88.560
+     - ``u_engine/u_precoder``
+   * - 21
+     - 95.580
+     - 82.890
+     - ``u_engine/u_precoder``
+   * - 22
+     - 122.256
+     - 81.810
+     - ``u_engine/u_lanes``
+   * - 23
+     - 150.444
+     - 81.810
+     - ``u_engine/u_lanes``
+   * - 24
+     - 173.124
+     - 81.270
+     - ``u_engine/u_writeback``
+   * - 25
+     - 201.852
+     - 82.620
+     - ``u_result/u_sinr``
+   * - 26
+     - 228.042
+     - 82.080
+     - ``u_result/u_sinr``
+   * - 27
+     - 14.904
+     - 114.750
+     - ``u_config``
+   * - 28
+     - 41.796
+     - 113.400
+     - ``u_config``
+   * - 29
+     - 68.472
+     - 114.210
+     - ``u_engine/u_sequencer``
+   * - 30
+     - 95.526
+     - 113.670
+     - ``u_config``
+   * - 31
+     - 122.472
+     - 113.670
+     - ``u_engine/u_lanes``
+   * - 32
+     - 149.310
+     - 113.670
+     - ``u_result/u_sinr``
+   * - 33
+     - 176.634
+     - 113.670
+     - ``u_result/u_sinr``
+   * - 34
+     - 202.284
+     - 114.210
+     - ``u_result/u_sinr``
+   * - 35
+     - 229.986
+     - 113.940
+     - ``u_result/u_sinr``
+   * - 36
+     - 14.580
+     - 146.070
+     - ``u_cim_ingest``
+   * - 37
+     - 41.148
+     - 145.260
+     - ``u_config``
+   * - 38
+     - 68.688
+     - 145.530
+     - ``u_config``
+   * - 39
+     - 95.580
+     - 145.800
+     - ``u_cim_ingest``
+   * - 40
+     - 122.472
+     - 145.800
+     - ``u_result/u_queue``
+   * - 41
+     - 149.418
+     - 145.260
+     - ``u_result/u_queue``
+   * - 42
+     - 173.124
+     - 146.340
+     - ``u_result/u_queue``
+   * - 43
+     - 202.230
+     - 146.070
+     - ``u_result/u_queue``
+   * - 44
+     - 229.986
+     - 145.800
+     - ``u_result/u_queue``
+
 Known weak points
 -----------------
 
-Version 1.0 is signed off (run L), and the README gives the targets against the measured results. The points that bear on integration are these:
+Version 1.0 is signed off (run L), and the README gives the targets against the measured results. Version 1.1 is built by run M, and its figures are given in its run record. The points that bear on integration are these:
 
 * Hold at the stream inputs has the least margin in the block, 4.1 ps at the fast corner on ``ce_tdata[5]`` in run L at a minimum input delay of 0. Keep your own hold margin at the ``ce_`` and ``cim_`` pins, since your drivers and wires set the real minimum delay.
 * In run L the ``clk`` port registers spread over 28.7 ps at the slow corner, within the specification's 30 ps but only just. Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other. The sign-off's port-register check passes (37.6 ps from the mean against 47 ps).
@@ -295,3 +561,5 @@ Version 1.0 is signed off (run L), and the README gives the targets against the 
 * The SRAM models have a typical view only, so every timing arc through an SRAM, the static drop and the power are estimates.
 * The timing models leave out the block's OCV derate and clock uncertainty, which you apply at your level (Galena-IME hand-off views, section "Timing models").
 * Setup and hold inside the block are met in run L, with the least hold margin at the SRAM data inputs and the input port registers, whose extracted wires are faster than the estimate that the flow repairs against.
+* The ECO of version 1.1 adds 668 patch cells, placed in free sites beside the cells that they connect, and its repair before routing added 98 hold buffers at 59 endpoints (run M's ECO log). For the slack of run M at both corners, see the run record "Functional ECO for version 1.1".
+* Only one spare flop sits on an ungated clock leaf (section "Spare cells"). A later change that needs a free-running clock from any other island costs a clock rewire in metal as well.

@@ -226,7 +226,13 @@ Two further simulations run on netlists rather than the RTL, each with Icarus Ve
 
 ``make reset-sim`` drives the synthesized netlist, or with ``RESET_NETLIST`` the final one, through both resets with every register starting unknown, and fails if any control output (``ce_tready``, ``cim_tready``, ``rec_tvalid``, ``rec_tlast`` and ``ring_out``) is unknown after reset. The scan outputs are left out, because they show data flops that no reset clears. ``make reset-sim-fault`` removes the reset of the ``rec_tvalid`` register in a copy and passes only if the check then fails.
 
-``make scan-sim`` traces the 24 scan chains of a netlist from ``scan_in[i]`` to ``scan_out[i]`` and fails on a broken or branching chain, a flop on two chains or on none, or a chain more than 5% from the mean length. It then holds ``scan_en`` and ``test_mode`` at 1, runs both clocks together at 10 ns and shifts a walking pattern and 503 pseudo-random bits through every chain at once. Each scan output must show the bits shifted in, after as many cycles as its chain has flops, inverted once per flop, with no unknown bit. The scan flops and the lockup latch switch 100 ps after the clock edge in this simulation, because the kit's models switch in zero time and a deep clock tree would otherwise let a flop take its neighbour's new value. ``make scan-sim-fault`` swaps two neighbouring flops of chain 7 in one copy and ties the test enable of the ring shift clock gate low in another, and passes only if the check fails on both. CI runs it on the netlist after global placement, and ``make signoff`` on the final netlist.
+``make scan-sim`` traces the 24 scan chains of a netlist from ``scan_in[i]`` to ``scan_out[i]`` and fails on a broken or branching chain, a flop on two chains or on none, or a chain more than 5% from the mean length.
+
+It also traces the clock pin of every scan flop and lockup latch back to its input port, through buffers, inverters and clock gates. A clock that reaches no port that way fails the check, and an inverted clock counts as a clock of its own. Along each chain, wherever a flop's clock differs from that of the flop before it, a lockup latch on the launching flop's clock must lie between the two. A change of clock with no latch fails, and so does one whose only latch is on the capturing clock. The shift simulation cannot find such a hop, because it runs both clocks in phase with the same cell delays, and neither can the sign-off, because hold between ``ring_clk`` and ``clk`` is cut in both modes (design review, row E4). The trace prints each change of clock with its latch and the number of flops on each clock.
+
+If the chains are sound, the check then holds ``scan_en`` and ``test_mode`` at 1, runs both clocks together at 10 ns and shifts a walking pattern and 503 pseudo-random bits through every chain at once. Each scan output must show the bits shifted in, after as many cycles as its chain has flops, inverted once per flop, with no unknown bit. The scan flops and the lockup latch switch 100 ps after the clock edge in this simulation, because the kit's models switch in zero time and a deep clock tree would otherwise let a flop take its neighbour's new value. ``make scan-sim-fault`` damages three copies of the netlist. It swaps two neighbouring flops of chain 7 in the first, ties the test enable of the ring shift clock gate low in the second, and in the third removes the first lockup latch that it finds and moves the latch's load onto its data input. It passes only if the check fails on all three, the third with a change of clock from ``ring_clk`` to ``clk`` with no lockup latch. The third copy has to be caught by the clock trace, because the shift simulation alone passed on a copy of run L's netlist without its latch. CI runs both targets on the netlist after global placement, and ``make signoff`` runs ``make scan-sim`` on the final netlist.
+
+Run on run L's final netlist, the check with the clock trace passed. It found 9,620 flops on ``clk`` and 2,440 on ``ring_clk``, with one change of clock, on chain 4 through ``scan_lockup_4``, and the shift passed on every chain. It passed in the same way on run L's stitched netlist after global placement. Under ``make scan-sim-fault`` the check failed on all three copies of both netlists, as it must. On the patched netlist after global placement of version 1.1 it shifted 24 chains of 503 to 505 flops (run record "Functional ECO for version 1.1"). It has not been run on run M's final netlist.
 
 Results of run I
 ----------------
