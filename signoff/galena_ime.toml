@@ -121,8 +121,11 @@ reason = "the DLLx1 lockup latch where a scan chain passes from ring_clk flops t
 [frozen]
 start = "build/base/src/build/flow/results/asap7/galena_ime/base/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "the ECO removes the filler cells and places them again around the new cells"
+# The old data cones of ring bits 71:64, removed by the patch
+# The eight ring flops of bits 71:64, renamed shift_low by the new RTL and kept in place
+except = ["u_ring._7688_", "u_ring._7689_", "u_ring._7690_", "u_ring._7691_", "u_ring._7692_", "u_ring._7693_", "u_ring._7694_", "u_ring._7695_",
+  "u_ring.shift_high[64]$_SDFF_PP0_", "u_ring.shift_high[65]$_SDFF_PP0_", "u_ring.shift_high[66]$_SDFF_PP0_", "u_ring.shift_high[67]$_SDFF_PP0_", "u_ring.shift_high[68]$_SDFF_PP0_", "u_ring.shift_high[69]$_SDFF_PP0_", "u_ring.shift_high[70]$_SDFF_PP0_", "u_ring.shift_high[71]$_SDFF_PP0_"]
+reason = "the patch removes the old data cones of ring bits 71:64 and renames their eight flops from shift_high to shift_low, which keep their places"
 
 # Faults in the saturation counter of version 1.1
 # tests/faults/flag_reset_lost.patch has no entry, because a flag left set by a
