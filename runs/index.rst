@@ -146,8 +146,18 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - 0 router violations
      - 12,973.9
      - "Slack closed before detailed routing"
+   * - M
+     - 0e29966
+     - ECO on run L's routed layout and a repair round, sign-off (``make signoff``), SIGNOFF FAIL
+     - +16.1
+     - 0
+     - -1.8 ps at FF on 1 endpoint (``acc_saturated[3]/SI``)
+     - none
+     - 0 router violations
+     - 13,108.1
+     - "Functional ECO for version 1.1"
 
-For runs H, I, K and L the WNS, TNS and hold columns give the sign-off's worst figures over both modes and all three corners. Run H's come from the timing rerun with the scan-port bound in ``constraints/func.sdc``, and run J's from the flow's report on its extracted wires. The area of runs H, I, K and L is the sign-off's standard-cell area, which leaves out the SRAMs.
+For runs H, I, K, L and M the WNS, TNS and hold columns give the sign-off's worst figures over both modes and all three corners. Run H's come from the timing rerun with the scan-port bound in ``constraints/func.sdc``, and run J's from the flow's report on its extracted wires. The area of runs H, I, K, L and M is the sign-off's standard-cell area, which leaves out the SRAMs.
 
 Run H
 -----
@@ -232,3 +242,5 @@ Run J repeated run I from its global route with the post-route repair inside the
 Run K is ``make signoff`` in a fresh clone of commit a7675ec, which meets setup and hold before detailed routing with larger margins at the SRAM clock pins and scan chain heads and sizes the port registers' clock gates. Its stages to global routing repeated the trial on run I's placement exactly. It met every slack item that run I missed and failed hold at the fast corner on five stream inputs by 3.2 ps. Every routed-design check passed, the port-register spread among them (29.5 ps at SS). The record "Slack closed before detailed routing" gives the figures.
 
 Run L is ``make signoff`` in a fresh clone of commit 5b32454 (fast-forwarded to 8001ea9, which only empties the pending list, before its sign-off step), with the larger hold margin on every input port register. Its sign-off gave SIGNOFF PASS in both modes at SS, TT and FF, with setup +20.4 ps and hold +4.1 ps at worst, and it is the release run of version 1.0. ``signoff run --release`` on its build gave SIGNOFF PASS with 28 checks passing.
+
+Run M is version 1.1, built as a functional ECO on version 1.0's routed layout rather than from the RTL: ``make base`` rebuilt run L from commit 8001ea9 (the same netlist, DEF and SDC), and ``make eco``, ``make eco-repair`` and ``make signoff`` followed in this checkout's ``build/``. The record "Functional ECO for version 1.1" gives the patch, the dry run, both post-route rounds and the sign-off.
