@@ -10,8 +10,11 @@ BASE_PLACED_DB := $(BASE_RESULTS)/3_3_place_gp.odb
 
 ECO_WORK := build/eco
 ECO_INPUTS := eco.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_patch.py flow/eco_spares.tcl flow/eco_apply.tcl \
-	scripts/eco_dump.tcl scripts/eco_wires.py
-ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=3 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
+	scripts/eco_dump.tcl scripts/eco_wires.py flow/cts.mk
+ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
+
+# New clock gates take the size that the clock tree step gives a gate of as many registers
+ECO_GATE_SIZES := $(shell sed -n 's/^export CTS_GATE_SIZES *= *//p' flow/cts.mk)
 
 STAGES_AFTER_synth += eco-place eco
 
@@ -38,7 +41,8 @@ base-place: $(BASE_SOURCE)/.base-commit
 eco_patch = mkdir -p $(2) && \
 	ECO_DUMP_DB=$(FLOW_RESULTS)/1_synth.odb ECO_DUMP_OUT=$(2)/new.tsv $(OPENROAD) -no_init -no_splash -exit scripts/eco_dump.tcl && \
 	ECO_DUMP_DB=$(1) ECO_DUMP_OUT=$(2)/base.tsv $(OPENROAD) -no_init -no_splash -exit scripts/eco_dump.tcl && \
-	$(PYTHON_EXE) flow/eco_patch.py $(2)/base.tsv $(2)/new.tsv $(2)/edits.tcl --report $(2)/patch.txt --liberty $(ECO_LIBERTY)
+	$(PYTHON_EXE) flow/eco_patch.py $(2)/base.tsv $(2)/new.tsv $(2)/edits.tcl --report $(2)/patch.txt --liberty $(ECO_LIBERTY) \
+	  --gate-sizes '$(ECO_GATE_SIZES)'
 
 # Patch the base's stitched netlist after global placement
 # CI proves this netlist against the new RTL, and the placed-design checks read it.

@@ -231,6 +231,7 @@ class Netlist:
         self.ports = {}
         self.masters = {}
         self.mterms = defaultdict(dict)
+        self.modinsts = {}
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
@@ -249,6 +250,8 @@ class Netlist:
                     self.masters[fields[1]] = {"type": fields[2], "sequential": fields[3] == "1"}
                 elif kind == "mterm":
                     self.mterms[fields[1]][fields[2]] = (fields[3], fields[4])
+                elif kind == "modinst":
+                    self.modinsts[fields[1]] = fields[2]
                 else:
                     sys.exit(f"FAIL eco-patch: {path} line {number} is not a dump record")
         self.index()
@@ -372,6 +375,14 @@ def input_key(group, inputs):
     if TERMS.match(group):
         return (group, tuple(sorted(values for letter, values in terms)))
     return (group, tuple(sorted(terms)))
+
+
+# Clock gate master by the number of registers it clocks, as the clock tree step sizes the base's gates
+def gate_master(sizes, count):
+    for limit, master in sizes:
+        if count <= limit:
+            return master
+    raise SystemExit(f"FAIL eco-patch: no clock gate size for {count} registers")
 
 
 class Patch:
@@ -857,15 +868,30 @@ class Patch:
                         points.append(places[what])
                 if points:
                     places[inst] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+        # A new clock gate goes to the middle of its registers, as the clock tree step places the base's gates
+        self.gate_loads = {}
+        for inst in created:
+            if new.kind(inst) != "gate":
+                continue
+            loads = [other for other in created if new.kind(other) == "register"
+                     and new.clock_source(new.pins[other][self.clock_pin(new, other)]) == "gate " + plain(inst)]
+            self.gate_loads[inst] = len(loads)
+            points = [places[other] for other in loads if places[other]]
+            if points:
+                places[inst] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
         for inst in created:
             if places[inst] is None:
                 raise SystemExit(f"FAIL eco-patch: no place found for {plain(inst)}")
         self.places = places
 
         # Create the cells
+        clock_nets = {new_net_names[new.canonical(net)] for inst in created if new.kind(inst) == "gate"
+                      for net in new.outputs(inst).values()}
         for canonical, name in new_net_names.items():
             self.new_nets.add(name)
             self.edits.append(("net", name))
+            if name in clock_nets:
+                self.edits.append(("clock_net", name))
         for inst, name in created.items():
             master = new.insts[inst]["master"]
             if new.kind(inst) == "register":
@@ -873,6 +899,8 @@ class Patch:
                 if not match or match.group(1) not in SCAN_MASTER:
                     raise SystemExit(f"FAIL eco-patch: no scan cell for {master} of {plain(inst)}")
                 master = SCAN_MASTER[match.group(1)] + match.group(2)
+            if new.kind(inst) == "gate":
+                master = gate_master(self.gate_sizes, self.gate_loads[inst])
             if inst in self.inverted:
                 master = INVERTER
             x, y = places[inst]
@@ -1060,14 +1088,47 @@ class Patch:
                       "  if {$inst eq \"NULL\"} { error \"ECO patch: no cell $name\" }\n  return $inst\n}\n\n")
             out.write("proc eco_net {name} {\n  set net [[ord::get_db_block] findNet $name]\n"
                       "  if {$net eq \"NULL\"} { error \"ECO patch: no net $name\" }\n  return $net\n}\n\n")
+            # A new cell whose hierarchy the base lacks gets its module instances, so that the timer finds
+            # the cell and its nets by their hierarchical names, in the parasitics too
+            modules = {}
+            for edit in self.edits:
+                if edit[0] != "cell" or "/" not in edit[1]:
+                    continue
+                levels = edit[1].split("/")[:-1]
+                for depth in range(1, len(levels) + 1):
+                    path = "/".join(levels[:depth])
+                    if path in self.base.modinsts or path in modules:
+                        continue
+                    if path not in self.new.modinsts:
+                        raise SystemExit(f"FAIL eco-patch: no module instance {plain(path)} in the new netlist")
+                    parent = "/".join(levels[:depth - 1])
+                    parent_module = "[$block getTopModule]" if not parent else \
+                        (modules[parent] if parent in modules else
+                         f"[$block findModule {{{self.base.modinsts[parent]}}}]")
+                    if not parent_module.startswith("$") and parent:
+                        out.write(f"if {{{parent_module} eq \"NULL\"}} "
+                                  f"{{ error {{ECO patch: no module {self.base.modinsts[parent]}}} }}\n")
+                    variable = f"eco_module_{len(modules) + 1}"
+                    modules[path] = f"${variable}"
+                    out.write(f"set {variable} [odb::dbModule_create $block {{{self.new.modinsts[path]}}}]\n")
+                    out.write(f"if {{${variable} eq \"NULL\"}} "
+                              f"{{ error {{ECO patch: module {self.new.modinsts[path]} exists already}} }}\n")
+                    out.write(f"if {{[odb::dbModInst_create {parent_module} ${variable} {{{levels[depth - 1]}}}] eq \"NULL\"}} "
+                              f"{{ error {{ECO patch: module instance {path} not created}} }}\n")
+            self.new_modules = sorted(modules)
             for edit in self.edits:
                 kind = edit[0]
                 if kind == "net":
                     out.write(f"odb::dbNet_create $block {{{edit[1]}}}\n")
+                elif kind == "clock_net":
+                    out.write(f"[eco_net {{{edit[1]}}}] setSigType CLOCK\n")
                 elif kind == "cell":
                     _, name, master, x, y = edit
                     out.write(f"set inst [odb::dbInst_create $block [$db findMaster {master}] {{{name}}}]\n")
                     out.write(f"$inst setLocation {x} {y}\n$inst setPlacementStatus PLACED\n")
+                    parent = name.rsplit("/", 1)[0] if "/" in name else ""
+                    if parent in modules:
+                        out.write(f"{modules[parent]} addInst $inst\n")
                 elif kind == "disconnect":
                     out.write(f"[[eco_inst {{{edit[1]}}}] findITerm {edit[2]}] disconnect\n")
                 elif kind == "connect":
@@ -1093,6 +1154,8 @@ def main():
     parser.add_argument("--models-only", action="store_true", help="only hold every cell model to the Liberty files")
     parser.add_argument("--report", help="summary to write")
     parser.add_argument("--solver", default="z3", help="SMT solver that proves the matches by simulation")
+    parser.add_argument("--gate-sizes", default="",
+                        help="clock gate masters by register count, as the clock tree step sizes them: 'COUNT MASTER ...'")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files whose functions the cell models must equal")
     args = parser.parse_args()
 
@@ -1126,6 +1189,11 @@ def main():
         return 1
     print(f"eco-patch: the models of {len(used)} cells equal their Liberty functions")
     patch = Patch(base, new, "eco")
+    sizes = args.gate_sizes.split()
+    if not sizes or len(sizes) % 2:
+        print(f"FAIL eco-patch: --gate-sizes '{args.gate_sizes}' is not a list of register counts and masters")
+        return 1
+    patch.gate_sizes = [(int(sizes[i]), sizes[i + 1]) for i in range(0, len(sizes), 2)]
 
     # Find what the function changes
     patch.settle(args.solver)
@@ -1168,6 +1236,11 @@ def main():
         lines.append(f"clock of {plain(inst)}: {before} -> {after}")
     for old, renamed in patch.renamed_cells:
         lines.append(f"renamed {plain(old)} -> {plain(renamed)}")
+    for inst, count in sorted(patch.gate_loads.items()):
+        lines.append(f"clock gate {plain(patch.created[inst])}: {patch.cells[patch.created[inst]]['master']} "
+                     f"for {count} registers")
+    for path in patch.new_modules:
+        lines.append(f"module instance added: {plain(path)}")
     for name, chain, after in patch.stitched:
         lines.append(f"scan: {plain(name)} on {plain(chain)} ahead of {plain(after)}")
     lengths = sorted(patch.chain_lengths.values())

@@ -198,21 +198,43 @@ proc spare_net_root {net} {
   return {}
 }
 
+# Whether a clock net comes through a clock gate
+proc spare_net_gated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return 0 }
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
 # Trace each scan flop's chain link back to the flop, latch or port before it
 set flops [dict create]
 set previous [dict create]
 set crossing [dict create]
 set clock_roots [dict create]
+set clock_gated [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net eq "NULL"} { error "Spare cells: scan flop $name has no clock" }
   set clock_name [$clock_net getName]
-  if {![dict exists $clock_roots $clock_name]} { dict set clock_roots $clock_name [spare_net_root $clock_net] }
+  if {![dict exists $clock_roots $clock_name]} {
+    dict set clock_roots $clock_name [spare_net_root $clock_net]
+    dict set clock_gated $clock_name [spare_net_gated $clock_net]
+  }
   set box [$inst getBBox]
   dict set flops $name [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    [dict get $clock_roots $clock_name]]
+    [dict get $clock_roots $clock_name] [dict get $clock_gated $clock_name]]
 
   set net [[$inst findITerm SI] getNet]
   set source {}
@@ -287,7 +309,7 @@ dict for {chain members} $chains {
 if {[llength $links] == 0} { error "Spare cells: no chain has two neighbouring clk flops" }
 set linked_chains [lsort -unique -integer [lmap link $links { lindex $link 0 }]]
 
-# Find the clk flop nearest a point
+# Find the flop nearest a point whose clock comes from the clk port
 proc spare_nearest_flop {x y} {
   upvar 1 flops flops
   set best {}
@@ -299,6 +321,41 @@ proc spare_nearest_flop {x y} {
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $name
+    }
+  }
+  return $best
+}
+
+# Free-running clk leaves: the nets that clock the clock gates and the ungated flops, each pin with its place
+# Most are the tree's last buffers ahead of the gates, so one lies near every island.
+set clock_points {}
+set leaf_roots [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && ![string match SDF* $master]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $leaf_roots $name]} {
+    dict set leaf_roots $name [expr {[spare_net_root $net] eq {clk 0} && ![spare_net_gated $net]}]
+  }
+  if {![dict get $leaf_roots $name]} continue
+  set box [$inst getBBox]
+  lappend clock_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+}
+if {[llength $clock_points] == 0} { error "Spare cells: no free-running clk leaf" }
+puts "Spare cells: [llength $clock_points] pins on [llength [lsort -unique [lmap point $clock_points { lindex $point 2 }]]] free-running clk leaves"
+
+proc spare_nearest_leaf {x y} {
+  upvar 1 clock_points clock_points
+  set best {}
+  set best_distance inf
+  foreach point $clock_points {
+    lassign $point point_x point_y net
+    set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $net $distance]
     }
   }
   return $best
@@ -365,16 +422,17 @@ for {set row 0} {$row < $grid_rows} {incr row} {
       }
     }
 
-    # Take the clock leaf and the scan_en net of the nearest clk flop
-    # That leaf is mostly a clock gate's output. The gate opens on scan_en, so the spare flop shifts, and a later
-    # change that needs a free-running clock moves the flop's clock pin in metal.
+    # Take the nearest free-running clk leaf, and the scan_en net of the nearest clk flop
+    # A spare flop with its data input tied low then holds 0 after the first clock in every mode. Behind a clock
+    # gate that never opens, its value would stay unknown, and the equivalence check cannot decide it. A later
+    # change that needs a gated clock moves the flop's clock pin in metal to a gate's leaf.
     set flop [dict get $island_cells flop]
     set box [$flop getBBox]
     set flop_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set flop_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [spare_nearest_leaf $flop_x $flop_y] clock_net clock_distance
     set neighbour [spare_nearest_flop $flop_x $flop_y]
     set neighbour_inst [lindex [dict get $flops $neighbour] 0]
-    set clock_net [[$neighbour_inst findITerm CLK] getNet]
     set enable_net [[$neighbour_inst findITerm SE] getNet]
     if {[lindex [spare_net_root $enable_net] 0] ne "scan_en"} {
       error "Spare cells: the scan enable net [$enable_net getName] of $neighbour does not come from scan_en"
@@ -430,7 +488,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     puts [format "Spare cells: island %d at (%.2f, %.2f) um, cells within %.2f um of the grid point, near %s" \
       $island [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] [expr {double($island_offset) / $dbu}] \
       [spare_unit $neighbour]]
-    puts "Spare cells: island $island flop on chain $chain between $from and $to, clock [$clock_net getName]"
+    puts [format "Spare cells: island %d flop on chain %s between %s and %s, clock %s, its nearest pin %.1f um away" \
+      $island $chain $from $to [$clock_net getName] [expr {double($clock_distance) / $dbu}]]
   }
 }
 close $report

@@ -33,6 +33,10 @@ foreach net [$block getNets] {
     puts $out [join [list port [$bterm getName] [$bterm getIoType] [$net getName]] \t]
   }
 }
+# Module instances, by hierarchical name and master module
+foreach modinst [$block getModInsts] {
+  puts $out [join [list modinst [$modinst getHierarchicalName] [[$modinst getMaster] getName]] \t]
+}
 dict for {name master} $masters {
   puts $out [join [list master $name [$master getType] [$master isSequential] [$master getWidth] [$master getHeight]] \t]
   foreach mterm [$master getMTerms] {
