@@ -15,6 +15,7 @@ ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_CAP_
 
 # New clock gates take the size that the clock tree step gives a gate of as many registers
 ECO_GATE_SIZES := $(shell sed -n 's/^export CTS_GATE_SIZES *= *//p' flow/cts.mk)
+ECO_GATE_MAX_SINKS := $(shell sed -n 's/^export CTS_GATE_MAX_SINKS *= *//p' flow/cts.mk)
 
 STAGES_AFTER_synth += eco-place eco
 
@@ -42,7 +43,7 @@ eco_patch = mkdir -p $(2) && \
 	ECO_DUMP_DB=$(FLOW_RESULTS)/1_synth.odb ECO_DUMP_OUT=$(2)/new.tsv $(OPENROAD) -no_init -no_splash -exit scripts/eco_dump.tcl && \
 	ECO_DUMP_DB=$(1) ECO_DUMP_OUT=$(2)/base.tsv $(OPENROAD) -no_init -no_splash -exit scripts/eco_dump.tcl && \
 	$(PYTHON_EXE) flow/eco_patch.py $(2)/base.tsv $(2)/new.tsv $(2)/edits.tcl --report $(2)/patch.txt --liberty $(ECO_LIBERTY) \
-	  --gate-sizes '$(ECO_GATE_SIZES)'
+	  --gate-sizes '$(ECO_GATE_SIZES)' --gate-max-sinks '$(ECO_GATE_MAX_SINKS)'
 
 # Patch the base's stitched netlist after global placement
 # CI proves this netlist against the new RTL, and the placed-design checks read it.

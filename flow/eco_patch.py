@@ -941,6 +941,12 @@ class Patch:
         leaves = {"register": self.clock_leaves("register"), "gate": self.clock_leaves("gate")}
         clocked = [(inst, created[inst]) for inst in created if new.kind(inst) in ("register", "gate")]
         clocked += [(inst, base_of[inst]) for inst in self.moved_clocks]
+        def nearest(nets, place):
+            def distance(net):
+                where = self.driver_location(net) or place
+                return abs(where[0] - place[0]) + abs(where[1] - place[1])
+            return min(nets, key=lambda net: (distance(net), net))
+        grouped = defaultdict(list)
         for inst, name in clocked:
             pin = self.clock_pin(new, inst)
             source = new.clock_source(new.pins[inst][pin])
@@ -953,7 +959,8 @@ class Patch:
                 if added_gate:
                     nets = [self.connection[added_gate[0]]["GCLK"]]
                 elif copies:
-                    nets = [self.connection[cell]["GCLK"] for cell in copies]
+                    grouped[gate].append((name, pin, place, copies))
+                    continue
                 else:
                     raise SystemExit(f"FAIL eco-patch: no clock gate {gate} in the base for {plain(inst)}")
             elif source.startswith("port "):
@@ -963,10 +970,51 @@ class Patch:
                     raise SystemExit(f"FAIL eco-patch: no {kind} leaf of {source} in the base")
             else:
                 raise SystemExit(f"FAIL eco-patch: clock of {plain(inst)} comes from {source}")
-            def distance(net):
-                where = self.driver_location(net) or place
-                return abs(where[0] - place[0]) + abs(where[1] - place[1])
-            self.connect(name, pin, min(nets, key=lambda net: (distance(net), net)))
+            self.connect(name, pin, nearest(nets, place))
+
+        # Registers that a base gate takes: one joins the gate's nearest copy; more get a copy of their own,
+        # sized and placed as the clock tree step does for a group of registers (joined to the base's copies,
+        # eight at a time they drove clock pins over the slew limit in run M)
+        self.gate_clones = []
+        for gate, members in sorted(grouped.items()):
+            copies = members[0][3]
+            if len(members) == 1:
+                name, pin, place, _ = members[0]
+                self.connect(name, pin, nearest([self.connection[cell]["GCLK"] for cell in copies], place))
+                continue
+            if len(members) > self.gate_max_sinks:
+                raise SystemExit(f"FAIL eco-patch: {len(members)} registers for one copy of {gate}")
+            xs = [member[2][0] for member in members]
+            ys = [member[2][1] for member in members]
+            place = (sum(xs) // len(xs), sum(ys) // len(ys))
+            original = [cell for cell in copies if plain(cell) == gate]
+            if not original:
+                raise SystemExit(f"FAIL eco-patch: the base has clones of {gate} but not the gate itself")
+            original = original[0]
+            index = 1 + max([int(m.group(1)) for cell in copies
+                             for m in [re.search(r"_clone(\d+)$", plain(cell))] if m] + [0])
+            clone = f"{original}_clone{index}"
+            net = f"{self.connection[original]['GCLK']}_clone{index}"
+            if clone in self.cells or net in self.base.nets:
+                raise SystemExit(f"FAIL eco-patch: {plain(clone)} or {plain(net)} exists already")
+            nearest_copy = min(copies, key=lambda cell: (abs(self.cells[cell]["x"] - place[0]) +
+                                                        abs(self.cells[cell]["y"] - place[1]), cell))
+            master = gate_master(self.gate_sizes, len(members))
+            self.new_nets.add(net)
+            self.edits.append(("net", net))
+            self.edits.append(("clock_net", net))
+            self.cells[clone] = {"master": master, "x": place[0], "y": place[1]}
+            self.new_cells[clone] = gate
+            self.edits.append(("cell", clone, master, place[0], place[1]))
+            port = self.clock_port(self.connection[nearest_copy]["CLK"])
+            self.connect(clone, "CLK", nearest(sorted(leaves["gate"].get(port, ())), place))
+            self.connect(clone, "ENA", self.connection[nearest_copy]["ENA"])
+            self.connect(clone, "SE", self.connection[nearest_copy]["SE"])
+            self.connect(clone, "GCLK", net)
+            for name, pin, _, _ in members:
+                self.connect(name, pin, net)
+            span = max(xs) - min(xs) + max(ys) - min(ys)
+            self.gate_clones.append((clone, master, len(members), span))
 
     # Chain of a flop, found by walking its scan inputs back to a scan input port
     def chain_of(self, flop, memo):
@@ -1156,6 +1204,7 @@ def main():
     parser.add_argument("--solver", default="z3", help="SMT solver that proves the matches by simulation")
     parser.add_argument("--gate-sizes", default="",
                         help="clock gate masters by register count, as the clock tree step sizes them: 'COUNT MASTER ...'")
+    parser.add_argument("--gate-max-sinks", type=int, default=24, help="most registers on one copy of a clock gate")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files whose functions the cell models must equal")
     args = parser.parse_args()
 
@@ -1194,6 +1243,7 @@ def main():
         print(f"FAIL eco-patch: --gate-sizes '{args.gate_sizes}' is not a list of register counts and masters")
         return 1
     patch.gate_sizes = [(int(sizes[i]), sizes[i + 1]) for i in range(0, len(sizes), 2)]
+    patch.gate_max_sinks = args.gate_max_sinks
 
     # Find what the function changes
     patch.settle(args.solver)
@@ -1239,6 +1289,8 @@ def main():
     for inst, count in sorted(patch.gate_loads.items()):
         lines.append(f"clock gate {plain(patch.created[inst])}: {patch.cells[patch.created[inst]]['master']} "
                      f"for {count} registers")
+    for clone, master, count, span in patch.gate_clones:
+        lines.append(f"clock gate copy {plain(clone)}: {master} for {count} registers within {span / 1000:.1f} um")
     for path in patch.new_modules:
         lines.append(f"module instance added: {plain(path)}")
     for name, chain, after in patch.stitched:
