@@ -352,9 +352,9 @@ Version 1.1 carries spare cells for later metal-only changes, placed by the ECO 
    * - ``BUFx2_ASAP7_75t_L``
      - 2
 
-The inputs of an island's gates are tied to the output of the island's ``TIELOx1``, and the gate outputs are left open. The gates and the tie cell are dont_touch, so no repair or sizing step changes them. The flop is not dont_touch, because a dont_touch sink stops the clock tree builder. It takes its clock from the leaf net of the nearest ``clk`` flop and its scan enable from that flop's ``scan_en`` net, and its D input is tied low. Its scan input and its ``QN`` output are stitched into a ``clk`` chain between two neighbouring ``clk`` flops, so it shifts with the rest of the chain and counts in the chain lengths above. To use a spare flop, you move its D input off the tie net and take its ``QN`` to the new logic, which leaves the chain as it is.
+The inputs of an island's gates are tied to the output of the island's ``TIELOx1``, and the gate outputs are left open. The gates and the tie cell are dont_touch, so no repair or sizing step changes them. The flop is not dont_touch, because a dont_touch sink stops the clock tree builder. It takes its clock from the nearest free-running ``clk`` leaf, a net that reaches the ``clk`` port through buffers only and clocks clock gates or ungated flops, and its scan enable from the ``scan_en`` net of the nearest ``clk`` flop, and its D input is tied low. Its scan input and its ``QN`` output are stitched into a ``clk`` chain between two neighbouring ``clk`` flops, so it shifts with the rest of the chain and counts in the chain lengths above. To use a spare flop, you move its D input off the tie net and take its ``QN`` to the new logic, which leaves the chain as it is.
 
-The nearest leaf is the output of a clock gate for 44 of the 45 spare flops, and only the flop of island 24 is on an ungated leaf. A spare flop on a gated leaf is clocked only while that gate is enabled in operation, and in shift, where ``scan_en`` opens every gate. A change that needs a free-running clock must therefore move the flop's clock pin in metal, to an ungated leaf or to the clock input of the gate.
+Every spare flop is therefore clocked in every cycle and holds 0 from the first clock edge on, which lets the equivalence check decide it; in run M, which took the nearest flop's leaf, 44 of the 45 spare flops sat behind clock gates and four of them stayed undecided. A change that needs a gated clock moves the flop's clock pin in metal to that gate's leaf, or puts a spare gate's output on the flop's clock pin. ``make eco`` lists each island's clock leaf and the distance to that leaf's nearest pin in the ECO log (``5_eco.log``).
 
 The table gives the lower-left corner of each island's flop, in um from the lower-left corner of the unmirrored die, and the unit of the nearest ``clk`` flop. The other ten cells of an island lie within 3.8 um of its flop, except in island 18, where they spread over 7.4 um (x plus y, between lower-left corners). ``make eco`` writes every spare cell's place to ``build/eco/route/spares.csv`` and lists each island's chain and clock leaf in the ECO log (``5_eco.log``). The rows below were generated from run M's ``spares.csv`` and the ``near`` lines of its ECO log by this command:
 
@@ -562,4 +562,4 @@ Version 1.0 is signed off (run L), and the README gives the targets against the 
 * The timing models leave out the block's OCV derate and clock uncertainty, which you apply at your level (Galena-IME hand-off views, section "Timing models").
 * Setup and hold inside the block are met in run L, with the least hold margin at the SRAM data inputs and the input port registers, whose extracted wires are faster than the estimate that the flow repairs against.
 * The ECO of version 1.1 adds 668 patch cells, placed in free sites beside the cells that they connect, and its repair before routing added 98 hold buffers at 59 endpoints (run M's ECO log). For the slack of run M at both corners, see the run record "Functional ECO for version 1.1".
-* Only one spare flop sits on an ungated clock leaf (section "Spare cells"). A later change that needs a free-running clock from any other island costs a clock rewire in metal as well.
+* The spare flops sit on free-running ``clk`` leaves (section "Spare cells"). A later change that needs a gated clock for one costs a clock rewire in metal as well.
