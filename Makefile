@@ -201,7 +201,8 @@ REPAIR_COMMAND = cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_repair_base.o
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_repair && \
 	$(OPENROAD) -python -no_init -no_splash scripts/eco_wires.py $(BASE_DB) $(FLOW_RESULTS)/6_1_fill.odb \
 	  --list $(ECO_WORK)/route/rerouted_repair.txt && \
-	$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_final.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc && \
+	$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_report do-gds
 
 STAGES_AFTER_eco := eco-repair
 

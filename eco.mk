@@ -67,7 +67,8 @@ ECO_COMMAND = $(call eco_patch,$(BASE_DB),$(ECO_WORK)/route) && \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco && \
 	$(OPENROAD) -python -no_init -no_splash scripts/eco_wires.py $(BASE_DB) $(FLOW_RESULTS)/6_1_fill.odb \
 	  --list $(ECO_WORK)/route/rerouted.txt && \
-	$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_final.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc && \
+	$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_report do-gds
 
 eco: synth base
 	$(call run_stage,eco,synth,$(ECO_INPUTS) $(BASE_STAMPS)/finish.key,$(FLOW_RESULTS)/6_final.gds,$(ECO_COMMAND))
