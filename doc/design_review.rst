@@ -135,7 +135,7 @@ The plan was reviewed against the statement of work before design work began, an
    * - E1
      - Shift register bits 71:64 sat in the ring's upper group, whose clock gate is closed on every capture edge. A patch that replaced only their data cones would leave a capture unable to load them, so ``acc_saturated`` would never reach ``ring_out``.
      - high
-     - The eight flops move to the gate that takes a capture, in the RTL (``shift_low`` is now bits 71:0) and in the patch, which renames them and connects each to the nearest copy of ``u_ring/u_shift_low_gate``. The ``[frozen]`` exceptions list their new clock leaves.
+     - The eight flops move to the gate that takes a capture, in the RTL (``shift_low`` is now bits 71:0) and in the patch, which renames them and gives them a copy of ``u_ring/u_shift_low_gate`` of their own (in run M they joined its nearest copy, whose leaf then broke the clock slew limit). The ``[frozen]`` exceptions list the renamed flops.
      - ``test=ring``, which reads the status word after a saturating resource, the ``capture_low64`` fault, and the gate-level bench on the final netlist
    * - E2
      - The post-route round of the version 1.0 attempts, run on a database routed in another session, rerouted every net (about 858,000 violations in the first pass) or left the SRAM inputs at -11.6 ps of hold.
@@ -155,5 +155,5 @@ The plan was reviewed against the statement of work before design work began, an
    * - E5
      - A spare flop with every input tied, clock included, is an unclocked register at sign-off, and if stitched it never shifts, so its chain fails the shift simulation.
      - medium
-     - Each spare flop takes its clock from the nearest ``clk`` leaf net and ``scan_en`` on its scan enable, has its D tied, joins a ``clk`` chain and counts in the balance. It is not dont_touch, while the spare gates are.
-     - The sign-off's constrained and clocks checks, and ``make scan-sim`` on the final netlist
+     - Each spare flop takes its clock from the nearest free-running ``clk`` leaf and ``scan_en`` on its scan enable, has its D tied, joins a ``clk`` chain and counts in the balance. It is not dont_touch, while the spare gates are. On gated leaves (run M) four spare flops stayed undecided in the equivalence check.
+     - The sign-off's constrained, clocks and equivalence checks (run N), and ``make scan-sim`` on the final netlist

@@ -184,23 +184,23 @@ The views of version 1.0 were written by ``make views`` inside ``make signoff`` 
    * - Each ``.lib``
      - 0.28 MB
 
-Views of run M
+Views of run N
 --------------
 
-The views of version 1.1 are written from run M, the functional ECO on the routed layout of version 1.0 (run record "Functional ECO for version 1.1"). ``make views`` reads the database that ``make eco-repair`` leaves in ``build/flow/results/asap7/galena_ime/base/6_final.odb`` and extracts its parasitics, as for run L. ``make signoff`` writes the views again in the same way before its sign-off step, and the figures below are from the views and logs of that step in run M.
+The views of version 1.1 are written from run N, the functional ECO on the routed layout of version 1.0, built by ``make signoff`` from a clean checkout (run record "Functional ECO for version 1.1"). ``make views`` reads the database that ``make eco-repair`` leaves in ``build/flow/results/asap7/galena_ime/base/6_final.odb`` and extracts its parasitics, as for run L. ``make signoff`` writes the views in this way before its sign-off step, and the figures below are from the views and logs of that step in run N.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Run L
-     - Run M
+     - Run N
    * - Reserved-track obstructions left out of the abstract
      - 1,282, and no other obstruction
      - 1,282, and no other obstruction
    * - M7 shapes in the abstract
      - 3,200 (signal wires and via landings)
-     - 3,207 (signal wires and via landings)
+     - 3,208 (signal wires and via landings)
    * - Pin shapes in ``galena_ime_pins.csv``
      - 424 (401 signal pins, 23 M9 straps)
      - 424 (401 signal pins, 23 M9 straps)
@@ -209,10 +209,10 @@ The views of version 1.1 are written from run M, the functional ECO on the route
      - 0.2 MB and 138 MB
    * - ``galena_ime.v``
      - 22.4 MB, with 15 physical-only cell types left out
-     - 22.7 MB, 95,220 standard cells and 6 SRAMs, with 15 physical-only cell types left out
+     - 22.7 MB, 95,317 standard cells and 6 SRAMs, with 15 physical-only cell types left out
    * - Each ``.spef``
      - 134 MB, one extraction copied for each corner
-     - 137 MB (95,701 signal nets), one extraction copied for each corner
+     - 138 MB (95,798 signal nets), one extraction copied for each corner
    * - Each ``.lib``
      - 0.28 MB
      - 0.28 MB, cell ``galena_ime`` with 403 pins
@@ -220,9 +220,9 @@ The views of version 1.1 are written from run M, the functional ECO on the route
 The block takes the same place at your level as version 1.0. The ECO keeps the outline, the pins, their order and the power grid, so the abstract has the same size, pins and supply straps, and the pin order file lists the same 424 pin shapes. No port is added or removed. The changes that you can see are these:
 
 * The status word that a ring capture takes is 72 bits wide, with ``acc_saturated`` at bits 71:64, so you shift eight more bits out of ``ring_out`` to read it (Galena-IME interface, section "Register ring").
-* ``galena_ime.v`` contains 95,220 standard cells, 1,275 more than run L. They are the patch's 660 cells net, 495 spare cells and 120 buffers of the ECO's repair (Galena-IME specification, section "Sizing").
+* ``galena_ime.v`` contains 95,317 standard cells, 1,372 more than run L. They are the patch's 663 cells net, 495 spare cells and 214 buffers of the ECO's repair (Galena-IME specification, section "Sizing").
 * The spare cells are instances at the top level of the netlist, named by island and kind (for example ``spare_0_nand2`` and ``spare_0_flop``). Their gate inputs are tied to the island's own tie cell and their outputs are open, and each spare flop has its D input tied low, so they add no function. The spare flops are in the scan chains, which now hold 505 to 507 flops. The Galena-IME integration gives the chains in section "Scan" and the places of the islands in section "Spare cells".
-* The timing models are written again from run M's layout and parasitics. Their arcs and the clock-tree figures below replace those of run L.
+* The timing models are written again from run N's layout and parasitics. Their arcs and the clock-tree figures below replace those of run L.
 
 .. list-table::
    :header-rows: 1
@@ -233,20 +233,20 @@ The block takes the same place at your level as version 1.0. The ECO keeps the o
      - ``ring_clk``, earliest register (ps)
      - ``ring_clk``, latest register (ps)
    * - ``galena_ime_slow.lib``
-     - 211.7
-     - 306.3
-     - 106.2
-     - 181.1
+     - 195.9
+     - 306.5
+     - 106.3
+     - 165.3
    * - ``galena_ime_typical.lib``
-     - 166.9
-     - 249.3
+     - 155.7
+     - 249.4
      - 86.6
-     - 142.7
+     - 131.1
    * - ``galena_ime_fast.lib``
-     - 140.9
-     - 216.5
+     - 132.4
+     - 216.6
      - 75.0
-     - 121.9
+     - 111.9
 
 The figures are the rising-edge values of ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin. ``galena_ime.sdc`` is still of mode ``func`` alone, and its port delays refer to the clock pins of ``u_config/config_slots[157]$_DFF_P_`` (784 delays) and ``u_ring/shift_low[12]$_SDFF_PP0_`` (10 delays). The constraints of mode ``shift`` stay in ``constraints/shift.sdc`` and are not part of the views.
 
@@ -258,8 +258,8 @@ To build the views of version 1.1, run ``make signoff`` in a checkout of version
    make views-check
    make views-check-fault
 
-In run M, ``make views-check`` passed on these views in the routed-design checks of ``make signoff``. The abstract has the macro ``galena_ime`` at 246.24 x 164.16 um with the 403 pins of the pin order file, the 1,282 reserved M7 tracks are free with the 3,207 M7 shapes beside them, and each of the three models has the cell ``galena_ime`` with 403 pins. ``make views-check-fault`` failed the check on a copy with one obstruction moved onto reserved track 41, as it must. The scan shift through all 24 chains and the four-state reset simulation both ran on ``galena_ime.v`` and passed. The sign-off's ``[frozen]`` check found no change of outline, pins or pin order against version 1.0's database.
+The earliest ``clk`` register is 15.8 ps earlier at SS than in run M's models (211.7 ps), and the latest ``ring_clk`` register 15.8 ps earlier (181.1 ps). Run N moves the spare flops onto free-running leaves ahead of the clock gates and gives the ring flops of bits 71:64 a gate copy of their own, which fits both figures; which registers set them was not traced.
 
-The sign-off of run M as a whole gave SIGNOFF FAIL, so these views are not signed off. Three checks failed. Hold at FF missed by 1.8 ps at the scan input of ``u_config/acc_saturated[3]`` in both modes, the clock slew at TT reached 70.8 ps against 60 ps, worst at the clock pin of ``u_config/acc_saturated[4]`` (46 of 12,148 clock pins over), and equivalence left the next states of four spare flops undecided.
+In run N, ``make views-check`` passed on these views in the routed-design checks of ``make signoff``. The abstract has the macro ``galena_ime`` at 246.24 x 164.16 um with the 403 pins of the pin order file, the 1,282 reserved M7 tracks are free with the 3,208 M7 shapes beside them, and each of the three models has the cell ``galena_ime`` with 403 pins. ``make views-check-fault`` failed the check on a copy with one obstruction moved onto reserved track 41, as it must. The scan shift through all 24 chains and the four-state reset simulation both ran on ``galena_ime.v`` and passed. The sign-off's ``[frozen]`` check found no change of outline, pins or pin order against version 1.0's database.
 
-The sessions that wrote ``galena_ime.sdc`` and the three timing models did not find the new clock gate of ``acc_saturated`` when they read the SPEF. Each printed the same 139 warnings (STA-1648 and STA-1650) for the gate ``u_config/u_saturated_gate/u_icg``, its four pins and its output net ``u_config/u_saturated_gate/eco_net650``, which clocks the eight counter flops and has 4.2 fF in the SPEF. That net was therefore timed without its wire in those sessions. The counter flops exchange no data with a port, so no port arc of the models passes through them. Check that your tool annotates this net when it reads ``galena_ime.v`` with a SPEF file. The models were not compared with a flat timing run of the netlist and its SPEF, and their arcs through the SRAMs are estimates, as for run L.
+The sign-off of run N gave SIGNOFF PASS, so these are the signed-off views of version 1.1; ``signoff run --release`` on the same build was cut off when its machine stopped and has not completed. The sessions that wrote ``galena_ime.sdc`` and the three timing models read every net of the SPEF: their logs hold no warning of a missing net or instance (run M's held 139, for the counter's new clock gate). The models were not compared with a flat timing run of the netlist and its SPEF, and their arcs through the SRAMs are estimates, as for run L.

@@ -3,7 +3,7 @@ Galena-IME integration
 
 Galena-IME is the NZP-CSI-RS interference measurement engine of the modem, hardened as the block ``galena_ime`` on ASAP7 for 941 ps (1.0625 GHz) at the slow corner. The modem places two copies, one per carrier group, and each copy has its own clocks, resets, streams, register ring and scan ports. The views that you place and time are described in the Galena-IME hand-off views, and what the ports carry is given in the Galena-IME interface. Measured figures below come from run L, the release run of version 1.0, from which the views of version 1.0 were written (README, section "Status").
 
-Version 1.1 adds one status counter, ``acc_saturated``, and is built as an ECO on the routed layout of version 1.0 (run M, record "Functional ECO for version 1.1"). The ECO keeps the outline, the pins and their order and the power grid of version 1.0, and it holds version 1.0's cells locked in place while it places its own. It also adds spare cells for later metal-only changes. The changes that concern you are the status word, the scan chain lengths and the spare cells, and the sections below give them. A figure of version 1.1 names run M. Run M's sign-off measured 64.5 mW and an IR drop of 0.81% on VDD and 0.76% on VSS, as run L did, and its timing is given in its run record. The clock arrival figures below are run L's.
+Version 1.1 adds one status counter, ``acc_saturated``, and is built as an ECO on the routed layout of version 1.0 (run N, signed off, record "Functional ECO for version 1.1"). The ECO keeps the outline, the pins and their order and the power grid of version 1.0, and it holds version 1.0's cells locked in place while it places its own. It also adds spare cells for later metal-only changes. The changes that concern you are the status word, the scan chain lengths and the spare cells, and the sections below give them. A figure of version 1.1 names run N. Run N's sign-off measured 64.5 mW and an IR drop of 0.81% on VDD and 0.76% on VSS, as run L did, and its timing is given in its run record. The clock arrival figures below are run L's.
 
 Outline and orientation
 -----------------------
@@ -293,7 +293,7 @@ In version 1.0 the 12,060 scan flops of the frozen netlist (runs H to L) are cut
 
 The split between the clocks is that of runs H and I, in which ``scan_in[0]`` to ``scan_in[4]`` and ``scan_out[0]`` to ``scan_out[3]`` end on ``ring_clk`` flops. The latch adds no shift cycle, so a pattern takes 503 shift cycles. The shift time and the choice of 24 chains are derived in the Galena-IME floorplan, section "Scan chain plan".
 
-In version 1.1 the patch adds 34 scan flops and the spare cells 45 more, so the chains of run M hold 12,139 flops. Each new flop joins a chain after a flop on its own clock, and each spare flop goes between two neighbouring ``clk`` flops. The eight new ``ring_clk`` flops are on chains 0 to 3, so the split between the clocks stays as above and chain 4 keeps the only lockup latch. The chains now hold 505 to 507 flops, and a pattern takes 507 shift cycles. The lengths below are those that run M's ECO log reports after the spare flops were stitched.
+In version 1.1 the patch adds 34 scan flops and the spare cells 45 more, so the chains of run N hold 12,139 flops. Each new flop joins a chain after a flop on its own clock, and each spare flop goes between two neighbouring ``clk`` flops. The eight new ``ring_clk`` flops are on chains 0 to 3, so the split between the clocks stays as above and chain 4 keeps the only lockup latch. The chains now hold 505 to 507 flops, and a pattern takes 507 shift cycles. The lengths below are those that run N's ECO log reports after the spare flops were stitched, the same as in run M.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ In version 1.1 the patch adds 34 scan flops and the spare cells 45 more, so the 
 Spare cells
 -----------
 
-Version 1.1 carries spare cells for later metal-only changes, placed by the ECO of run M (``flow/eco_spares.tcl``). There are 45 islands of 11 cells, 495 cells in all, which is 0.52% of the 94,581 cells and SRAMs of the patched design, taps left out. Every island contains the same cells, all from the LVT library.
+Version 1.1 carries spare cells for later metal-only changes, placed by the ECO of run N (``flow/eco_spares.tcl``). There are 45 islands of 11 cells, 495 cells in all, which is 0.52% of the 94,584 cells and SRAMs of the patched design, taps left out. Every island contains the same cells, all from the LVT library.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ The inputs of an island's gates are tied to the output of the island's ``TIELOx1
 
 Every spare flop is therefore clocked in every cycle and holds 0 from the first clock edge on, which lets the equivalence check decide it; in run M, which took the nearest flop's leaf, 44 of the 45 spare flops sat behind clock gates and four of them stayed undecided. A change that needs a gated clock moves the flop's clock pin in metal to that gate's leaf, or puts a spare gate's output on the flop's clock pin. ``make eco`` lists each island's clock leaf and the distance to that leaf's nearest pin in the ECO log (``5_eco.log``).
 
-The table gives the lower-left corner of each island's flop, in um from the lower-left corner of the unmirrored die, and the unit of the nearest ``clk`` flop. The other ten cells of an island lie within 3.8 um of its flop, except in island 18, where they spread over 7.4 um (x plus y, between lower-left corners). ``make eco`` writes every spare cell's place to ``build/eco/route/spares.csv`` and lists each island's chain and clock leaf in the ECO log (``5_eco.log``). The rows below were generated from run M's ``spares.csv`` and the ``near`` lines of its ECO log by this command:
+The table gives the lower-left corner of each island's flop, in um from the lower-left corner of the unmirrored die, and the unit of the nearest ``clk`` flop. The other ten cells of an island lie within 3.8 um of its flop, except in island 18, where they spread over 7.4 um (x plus y, between lower-left corners). ``make eco`` writes every spare cell's place to ``build/eco/route/spares.csv`` and lists each island's chain and clock leaf in the ECO log (``5_eco.log``). The rows below were generated from run N's ``spares.csv`` and the ``near`` lines of its ECO log by this command (run M's gave the same rows):
 
 ::
 
@@ -553,13 +553,13 @@ The table gives the lower-left corner of each island's flop, in um from the lowe
 Known weak points
 -----------------
 
-Version 1.0 is signed off (run L), and the README gives the targets against the measured results. Version 1.1 is built by run M, and its figures are given in its run record. The points that bear on integration are these:
+Version 1.0 is signed off (run L), and the README gives the targets against the measured results. Version 1.1 is built and signed off by run N, and its figures are given in its run record. The points that bear on integration are these:
 
-* Hold at the stream inputs has the least margin in the block, 4.1 ps at the fast corner on ``ce_tdata[5]`` in run L at a minimum input delay of 0. Keep your own hold margin at the ``ce_`` and ``cim_`` pins, since your drivers and wires set the real minimum delay.
-* In run L the ``clk`` port registers spread over 28.7 ps at the slow corner, within the specification's 30 ps but only just. Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other. The sign-off's port-register check passes (37.6 ps from the mean against 47 ps).
+* Hold at the stream inputs has the least margin in the block, 4.5 ps at the fast corner on ``ce_tdata[5]`` in run N (4.1 ps in run L) at a minimum input delay of 0. Keep your own hold margin at the ``ce_`` and ``cim_`` pins, since your drivers and wires set the real minimum delay.
+* In run N, as in run L, the ``clk`` port registers spread over 28.7 ps at the slow corner, within the specification's 30 ps but only just. Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other. The sign-off's port-register check passes (37.4 ps from the mean against 47 ps; run L 37.6 ps).
 * No mode times a capture cycle across the clocks. Hold between ``ring_clk`` and ``clk`` registers is cut in both modes, because the clocks are asynchronous in ``func`` and the scan flops take no data in ``shift``. Pulse only one of the two clocks in a capture cycle, or mask the flops that capture from the other clock.
 * The SRAM models have a typical view only, so every timing arc through an SRAM, the static drop and the power are estimates.
 * The timing models leave out the block's OCV derate and clock uncertainty, which you apply at your level (Galena-IME hand-off views, section "Timing models").
 * Setup and hold inside the block are met in run L, with the least hold margin at the SRAM data inputs and the input port registers, whose extracted wires are faster than the estimate that the flow repairs against.
-* The ECO of version 1.1 adds 668 patch cells, placed in free sites beside the cells that they connect, and its repair before routing added 98 hold buffers at 59 endpoints (run M's ECO log). For the slack of run M at both corners, see the run record "Functional ECO for version 1.1".
+* The ECO of version 1.1 adds 671 patch cells, placed in free sites beside the cells that they connect, among them a new clock gate and three copies of existing gates for the registers that they take in groups; its repair before routing added 198 hold buffers at 88 endpoints and the repair round 13 more (run N's ECO log). For the slack of run N at both corners, see the run record "Functional ECO for version 1.1".
 * The spare flops sit on free-running ``clk`` leaves (section "Spare cells"). A later change that needs a gated clock for one costs a clock rewire in metal as well.

@@ -250,7 +250,7 @@ LVT is the base threshold for flip-flops and clock buffers. SLVT is allowed wher
 Power
 -----
 
-Power is measured at the typical corner on the routed design with its extracted parasitics and the activity of the testbench's sustained workload (``test=workload``, mode ``func``, ``clk`` at 941 ps), by the sign-off's power check. In run L, the release run, the workload's activity annotated 100% of 325,316 pins, and one copy took 64.4 mW. In run M, the ECO of version 1.1, the workload of the version 1.1 testbench (23,006 cycles, against 22,921 in run L) annotated 100% of 328,922 pins, and one copy took 64.45 mW, about 0.1 mW more than in run L.
+Power is measured at the typical corner on the routed design with its extracted parasitics and the activity of the testbench's sustained workload (``test=workload``, mode ``func``, ``clk`` at 941 ps), by the sign-off's power check. In run L, the release run, the workload's activity annotated 100% of 325,316 pins, and one copy took 64.4 mW. In run N, the signed-off ECO of version 1.1, the workload of the version 1.1 testbench (23,006 cycles, against 22,921 in run L) annotated 100% of 329,122 pins, and one copy took 64.54 mW, about 0.2 mW more than in run L (run M, the first ECO, 64.45 mW).
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ Power is measured at the typical corner on the routed design with its extracted 
    * - Group
      - Run I (mW)
      - Run L (mW)
-     - Run M (mW)
+     - Run N (mW)
    * - Clock network
      - 4.8
      - 4.8
@@ -266,7 +266,7 @@ Power is measured at the typical corner on the routed design with its extracted 
    * - Sequential
      - 1.7
      - 1.7
-     - 1.7
+     - 1.8
    * - Combinational
      - 5.8
      - 5.9
@@ -280,7 +280,7 @@ Power is measured at the typical corner on the routed design with its extracted 
      - 64.4
      - 64.5
 
-The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to the figure from each SRAM's typical-only Liberty view, which leaves about 17.9 mW for the latter. The static drop of run L was 0.81% on VDD (5.67 mV) and 0.76% on VSS (5.34 mV), against 3% on each rail, the same as in run I. Run M gave the same drop, 0.81% on VDD (5.67 mV, worst at ``u_sig_ram``) and 0.76% on VSS (5.34 mV, worst at ``u_res_ram``). These run M figures come from the power and IR drop checks of its sign-off, which both passed.
+The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to the figure from each SRAM's typical-only Liberty view, which leaves about 17.9 mW for the latter. The static drop of run L was 0.81% on VDD (5.67 mV) and 0.76% on VSS (5.34 mV), against 3% on each rail, the same as in run I. Run N gave the same drop, 0.81% on VDD (5.67 mV, worst at ``u_sig_ram``) and 0.76% on VSS (5.34 mV, worst at ``u_res_ram``). These run N figures come from the power and IR drop checks of its sign-off, which both passed.
 
 Sizing
 ------
@@ -355,7 +355,7 @@ The table gives the placed standard cells of run I after the clock tree (``4_cts
 
 The estimate undercounted the precoder and the SINR front end most. Together they hold about 42,300 cells, against about 16,100 and 21,600 at the first synthesis. The ring and the core's active table hold a 1,185-bit shift register with its update register, every register has a synchronous reset, and every register group has a clock gate. The sign-off's size check counts 84,031 cells in run I without buffers and ties, against the 100,000 that its limits plan. Area recovery, for example dropping the reset of datapath registers, is not part of release 1.0.
 
-Version 1.1 adds its cells to the routed layout of run L, so run M holds run L's cells and the ECO's. The table gives the standard cells of run M in its final database (``6_final.odb``, ``make unit-cells``), by the same units as above, with the ECO's spare cells in a row of their own. Filler and decap cells (131,372 cells, 15,848.9 um²) and the six SRAMs are not counted.
+Version 1.1 adds its cells to the routed layout of run L, so run N holds run L's cells and the ECO's. The table gives the standard cells of run N in its final database (``6_final.odb``, ``make unit-cells``), by the same units as above, with the ECO's spare cells in a row of their own. Filler and decap cells (131,385 cells, 15,841.2 um²) and the six SRAMs are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +397,8 @@ Version 1.1 adds its cells to the routed layout of run L, so run M holds run L's
      - 4,858
      - 848.4
    * - Ring and configuration
-     - 9,260
-     - 1,750.9
+     - 9,263
+     - 1,751.8
    * - Top level (reset synchronizers and glue)
      - 121
      - 11.7
@@ -406,8 +406,8 @@ Version 1.1 adds its cells to the routed layout of run L, so run M holds run L's
      - 356
      - 108.4
    * - Repair and hold buffers
-     - 9,041
-     - 759.5
+     - 9,135
+     - 766.3
    * - Scan port buffers and lockup latch
      - 49
      - 3.8
@@ -421,10 +421,10 @@ Version 1.1 adds its cells to the routed layout of run L, so run M holds run L's
      - 5,626
      - 164.1
    * - Total
-     - 100,846
-     - 13,272.1
+     - 100,943
+     - 13,279.9
 
-Without its taps, run M has 95,220 cells, the count of placed cells in its sign-off, which is 1,275 more than the 93,945 of run L. Its cell area in the sign-off is 13,108.1 um², against 12,973.9 um² in run L. The patch adds 668 cells and removes the eight cells of the old data cones of ring bits 71:64, 660 cells net. The ECO also places 495 spare cells, and its two repair rounds add 120 buffers, 99 in the ECO round and 21 in the repair round (run record "Functional ECO for version 1.1"). The report counts the patch's cells in their units and lists them again in the table below. A unit that is not in that table keeps run L's count, because the patch does not touch it and the ECO's buffers count as repair buffers.
+Without its taps, run N has 95,317 cells, the count of placed cells in its sign-off, which is 1,372 more than the 93,945 of run L. Its cell area in the sign-off is 13,115.8 um², against 12,973.9 um² in run L. The patch adds 671 cells and removes the eight cells of the old data cones of ring bits 71:64, 663 cells net. The ECO also places 495 spare cells, and its two repair rounds add 214 buffers, 199 in the ECO round and 15 in the repair round (run record "Functional ECO for version 1.1"). The report counts the patch's cells in their units and lists the 668 that carry the patch's names again in the table below; the other three are the new copies of existing clock gates, which keep the gates' names and count in the ring and configuration row above. A unit that is not in that table keeps run L's count, because the patch does not touch it and the ECO's buffers count as repair buffers.
 
 .. list-table::
    :header-rows: 1
@@ -462,4 +462,4 @@ Without its taps, run M has 95,220 cells, the count of placed cells in its sign-
      - 35
      - 69.7
 
-The 35 new registers are the ten lane flags, the eight bits of ``acc_saturated``, eight new bits each in the holding register and in the ring's copy, and the counter's clock gate. The lanes take most of the patch because it rebuilds the top carries of each lane's two adders. The sign-off's size check counts the synthesized netlist of the version 1.1 RTL, not the patched layout. In run M it found 84,252 cells without buffers and ties, 221 more than the 84,031 of version 1.0.
+The 35 new registers are the ten lane flags, the eight bits of ``acc_saturated``, eight new bits each in the holding register and in the ring's copy, and the counter's clock gate. The lanes take most of the patch because it rebuilds the top carries of each lane's two adders. The sign-off's size check counts the synthesized netlist of the version 1.1 RTL, not the patched layout. In run N, as in run M, it found 84,252 cells without buffers and ties, 221 more than the 84,031 of version 1.0.

@@ -232,7 +232,7 @@ It also traces the clock pin of every scan flop and lockup latch back to its inp
 
 If the chains are sound, the check then holds ``scan_en`` and ``test_mode`` at 1, runs both clocks together at 10 ns and shifts a walking pattern and 503 pseudo-random bits through every chain at once. Each scan output must show the bits shifted in, after as many cycles as its chain has flops, inverted once per flop, with no unknown bit. The scan flops and the lockup latch switch 100 ps after the clock edge in this simulation, because the kit's models switch in zero time and a deep clock tree would otherwise let a flop take its neighbour's new value. ``make scan-sim-fault`` damages three copies of the netlist. It swaps two neighbouring flops of chain 7 in the first, ties the test enable of the ring shift clock gate low in the second, and in the third removes the first lockup latch that it finds and moves the latch's load onto its data input. It passes only if the check fails on all three, the third with a change of clock from ``ring_clk`` to ``clk`` with no lockup latch. The third copy has to be caught by the clock trace, because the shift simulation alone passed on a copy of run L's netlist without its latch. CI runs both targets on the netlist after global placement, and ``make signoff`` runs ``make scan-sim`` on the final netlist.
 
-Run on run L's final netlist, the check with the clock trace passed. It found 9,620 flops on ``clk`` and 2,440 on ``ring_clk``, with one change of clock, on chain 4 through ``scan_lockup_4``, and the shift passed on every chain. It passed in the same way on run L's stitched netlist after global placement. Under ``make scan-sim-fault`` the check failed on all three copies of both netlists, as it must. On the patched netlist after global placement of version 1.1 it shifted 24 chains of 503 to 505 flops (run record "Functional ECO for version 1.1"). It has not been run on run M's final netlist.
+Run on run L's final netlist, the check with the clock trace passed. It found 9,620 flops on ``clk`` and 2,440 on ``ring_clk``, with one change of clock, on chain 4 through ``scan_lockup_4``, and the shift passed on every chain. It passed in the same way on run L's stitched netlist after global placement. Under ``make scan-sim-fault`` the check failed on all three copies of both netlists, as it must. On the patched netlist after global placement of version 1.1 it shifted 24 chains of 503 to 505 flops (run record "Functional ECO for version 1.1"). On the final netlists of run M and of run N, in the routed-design checks of ``make signoff``, it traced 9,691 flops on ``clk`` and 2,448 on ``ring_clk`` with one change of clock, through the lockup latch, and the shift passed on all 24 chains of 505 to 507 flops.
 
 Results of run I
 ----------------

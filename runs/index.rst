@@ -156,8 +156,18 @@ Runs A to G are synthesis, floorplan and placement of the full RTL at four lanes
      - 0 router violations
      - 13,108.1
      - "Functional ECO for version 1.1"
+   * - N
+     - 0e29966
+     - ECO on run L's routed layout and a repair round, sign-off (``make signoff``, clean clone), SIGNOFF PASS
+     - +16.6
+     - 0
+     - +4.5 ps at FF (``ce_tdata[5]``)
+     - none
+     - 0 router violations
+     - 13,115.8
+     - "Functional ECO for version 1.1"
 
-For runs H, I, K, L and M the WNS, TNS and hold columns give the sign-off's worst figures over both modes and all three corners. Run H's come from the timing rerun with the scan-port bound in ``constraints/func.sdc``, and run J's from the flow's report on its extracted wires. The area of runs H, I, K, L and M is the sign-off's standard-cell area, which leaves out the SRAMs.
+For runs H, I, K, L, M and N the WNS, TNS and hold columns give the sign-off's worst figures over both modes and all three corners. Run H's come from the timing rerun with the scan-port bound in ``constraints/func.sdc``, and run J's from the flow's report on its extracted wires. The area of runs H, I, K, L, M and N is the sign-off's standard-cell area, which leaves out the SRAMs.
 
 Run H
 -----
@@ -244,3 +254,5 @@ Run K is ``make signoff`` in a fresh clone of commit a7675ec, which meets setup 
 Run L is ``make signoff`` in a fresh clone of commit 5b32454 (fast-forwarded to 8001ea9, which only empties the pending list, before its sign-off step), with the larger hold margin on every input port register. Its sign-off gave SIGNOFF PASS in both modes at SS, TT and FF, with setup +20.4 ps and hold +4.1 ps at worst, and it is the release run of version 1.0. ``signoff run --release`` on its build gave SIGNOFF PASS with 28 checks passing.
 
 Run M is version 1.1, built as a functional ECO on version 1.0's routed layout rather than from the RTL: ``make base`` rebuilt run L from commit 8001ea9 (the same netlist, DEF and SDC), and ``make eco``, ``make eco-repair`` and ``make signoff`` followed in this checkout's ``build/``. The record "Functional ECO for version 1.1" gives the patch, the dry run, both post-route rounds and the sign-off.
+
+Run N is version 1.1 as released: ``make signoff`` in a fresh clone with an empty ``build/``, with the new clock gate in its own module instance, sized and placed as the tree step does, copies of existing gates for registers taken in groups, spare flops on free-running leaves and a hold margin of 5 ps (flow of commit 76519ca). Its sign-off gave SIGNOFF PASS with 30 checks passing, every routed-design check passed, and ``signoff run --release`` on its build was cut off when its machine stopped and has not completed. The same record gives it in section "Run N".

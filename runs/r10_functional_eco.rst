@@ -1,7 +1,7 @@
 Functional ECO for version 1.1
 ==============================
 
-Version 1.1 adds the status counter ``acc_saturated`` (the Galena-IME specification, section "Covariance", and the interface, section "Status word"). It is built as a functional ECO on version 1.0's routed layout, not as a new run from the RTL. The RTL changes only for this function (commit 0e29966). Run M is the ECO of this record: ``make base`` rebuilt version 1.0 from commit 8001ea9 by that commit's own flow in ``build/base``, ``make eco-dry`` ran the post-route round on it with an empty edit list, and ``make eco`` patched it, placed the spare cells and ran the round again.
+Version 1.1 adds the status counter ``acc_saturated`` (the Galena-IME specification, section "Covariance", and the interface, section "Status word"). It is built as a functional ECO on version 1.0's routed layout, not as a new run from the RTL. The RTL changes only for this function (commit 0e29966). Run M is the first ECO of this record: ``make base`` rebuilt version 1.0 from commit 8001ea9 by that commit's own flow in ``build/base``, ``make eco-dry`` ran the post-route round on it with an empty edit list, and ``make eco`` patched it, placed the spare cells and ran the round again. It failed the sign-off on three points. Run N, ``make signoff`` from a clean checkout after the changes that those failures called for, passed it and is version 1.1 as released (section "Run N" below).
 
 The rebuilt base equals run L. Its final netlist, DEF and SDC have the same checksums as run L's, and its detailed route passed through the same violation counts (7,614 at 80% of the first pass).
 
@@ -45,7 +45,7 @@ Post-route round
 
 ``flow/eco.tcl`` is one round on the routed base: the base's parasitics at both corners, fillers removed, incremental global routing opened, the patch placed beside what it connects and legalized with every other cell locked, the spare cells in the sites left free, repair of design rules, setup and hold at both corners, detailed placement with every unchanged cell locked again, wires destroyed only on nets whose pins changed or moved, incremental global routing closed, detailed routing, antenna repair while any is found, fillers, supply connection and a report from a new extraction. It writes ``6_1_fill.odb``, and the flow's final report and GDS steps follow.
 
-The round's constraints are the base's, without two things that the sign-off does not judge: the pre-route hold margins on the SRAM clock pins and input port registers, and the flow's fanout limit of 24. The repair margins are 10 ps for setup, 3 ps for hold and 5% for slew and load (``ECO_SETTINGS`` in ``eco.mk``), all below what the base already has, so the round leaves the base's own paths alone.
+The round's constraints are the base's, without two things that the sign-off does not judge: the pre-route hold margins on the SRAM clock pins and input port registers, and the flow's fanout limit of 24. In run M the repair margins were 10 ps for setup, 3 ps for hold and 5% for slew and load (``ECO_SETTINGS`` in ``eco.mk``), all below what the base already has, so the round left the base's own paths alone. Run N repairs hold to 5 ps (below).
 
 Dry run
 -------
@@ -253,19 +253,186 @@ The views and the repair round read the SPEF without the gated clock net of the 
 Layout
 ------
 
-The layout picture of run M (``make picture`` on its ``6_final.odb``, ``doc/images/layout.png``) marks the ECO's 668 cells in magenta and the 495 spare cells in white over the unit colours. The patch cells gather over the four lanes and in the ring and configuration area at the north-west, and the 45 islands stand on a 9 by 5 grid over the core.
+The layout picture of run M (``make picture`` on its ``6_final.odb``) marked the ECO's 668 cells in magenta and the 495 spare cells in white over the unit colours. The patch cells gather over the four lanes and in the ring and configuration area at the north-west, and the 45 islands stand on a 9 by 5 grid over the core. Run N's picture, which replaced it in ``doc/images``, is in section "Run N".
+
+Run N
+-----
+
+Run N is the ECO with its clock fixes, made by ``make signoff`` from a clean checkout.
+
+
+Run M's three misses were traced on its own database before the next run:
+
+* The new clock gate's instance ``u_config/u_saturated_gate/u_icg`` and its output net were created in a hierarchy that the base's database does not hold: the base has a module instance ``u_config`` but none ``u_config/u_saturated_gate``. OpenSTA resolves a SPEF name through the module instances, so it found neither (STA-1650, 540 warnings in the repair round), and the flow and the views timed the gate's output without its wire. In a test session on run M's database, creating that module instance and moving the gate into it made OpenSTA read the net from the same SPEF with no warning (4.2 fF of wire, nine pins).
+* A diagnostic on run M's typical SPEF (not a sign-off check) listed the clock pins over 55 ps at TT: 38 of the 46 pins over 60 ps are the eight new ``status_copy`` flops, the eight ring flops moved to the capture gate and the eight new ``status_hold`` flops. The patch had hung each group of eight on the nearest existing copy of its gate, whose leaf the tree step had sized for its own registers. The other eight are the counter's flops behind the ICGx1.
+* The four undecided spare flops all hang on leaves of the gate ``u_config/u_hypothesis_gate``. 41 spare flops on other gates' leaves were decided. Why the equivalence check decides some gated spare flops and not others was not found; a flop on a free-running leaf takes 0 at the first clock edge in every mode.
+
+The ECO changed in five places (commits c3401f9, d7cb0d4 and 76519ca):
+
+* ``scripts/eco_dump.tcl`` also dumps the module instances, and ``flow/eco_patch.py`` creates the module instance of a new cell whose hierarchy the base lacks (``u_config/u_saturated_gate``, module ``galena_clock_gate`` as in the new netlist) and puts the cell in it.
+* A new clock gate takes the tree step's size for its register count (``CTS_GATE_SIZES``: ICGx3 for eight, was ICGx1) and goes to the middle of its registers. Registers that an existing gate takes in a group get a copy of that gate of their own, sized and placed in the same way, with the gate's enable and test enable and the nearest free-running ``clk`` leaf; a single register still joins the gate's nearest copy. Three copies were added (``u_config/u_hold_gate/u_icg_clone5``, ``u_ring/u_shift_low_gate/u_icg_clone4``, ``u_ring/u_status_gate/u_icg_clone4``, each ICGx3 for eight registers within 6.8 to 17.1 um), so the patch has 671 cells. Their outputs are clock nets.
+* Each spare flop takes the nearest free-running ``clk`` leaf: a net that reaches the ``clk`` port through buffers only and clocks gates or ungated flops (899 such pins on 170 leaves). The nearest pin of the chosen leaf lies 0.4 to 23.2 um from the flop, 3.5 um at the median. A first version took the nearest ungated flop's leaf instead: on the placement estimate at SS its spare flops, up to 101 um from their leaves, saw clock slews up to 163 ps, so it was not used.
+* Both rounds repair hold to 5 ps instead of 3 (``ECO_SETTINGS``). The base's least hold margin is 4.1 ps at FF, so the round now also buffers base paths under 5 ps: 198 hold buffers at 88 endpoints in the ECO round, against 98 at 59 in run M.
+* The ECO and repair stages write ``6_final.sdc`` from the round's own SDC. The flow's step copies ``5_route.sdc``, which an ECO build does not make; run M's working checkout still held one from version 1.0's flow, and the first clean-checkout attempt of run N stopped there after its ECO round.
+
+The patch on the base's stitched netlist after global placement (CI's proof) passed structure, crossings and equivalence with the module instance and the three gate copies.
+
+Run N is ``make signoff`` in a fresh clone of commit bbb8dc2 with ``build/`` a new, empty folder, at eight threads. ``make base`` and the new RTL's synthesis ran first: the rebuilt base's final netlist, DEF and SDC again have run L's checksums. The clone was then fast-forwarded to commit d7cb0d4, with the changes above, and ``make signoff`` started. During its ECO stage the clone was fast-forwarded to commit aa1c848, which empties ``signoff/pending`` and changes one document, and the stage then failed on the missing ``5_route.sdc`` after the round itself had finished. The clone was fast-forwarded again, to commit 76519ca, which changes only the last step of the ECO and repair stages, and ``make signoff`` ran the ECO stage again and everything after it to the end. A trial of the ECO round with the same patch in the working checkout gave the same edit list, the same counts and the same router passes.
+
+The ECO round added the 671 patch cells and the 495 spare cells, buffered one net for load, and added 198 hold buffers at 88 endpoints. It counted 1,373 cells added and 16 removed, and routed 1,736 nets in nine passes (4,288, 538, 456, 36, 4, 3, 3, 1 and 0 violations), 31 minutes at eight threads with a peak of 34.0 GB, partly beside a CI run. The stage took 3,141 s. Its report from the new extraction again showed slew over the limit on scan-enable nets that took new flops (419 ps at a lane flag, 357 ps in the record queue), and hold met at every corner.
+
+The repair round buffered the slow scan-enable net (two buffers and one resize), swapped the threshold of one lane 3 accumulator cell for setup, and added 13 hold buffers at 13 endpoints. It counted 15 cells added and 2 resized, routed 35 nets in six passes (76, 15, 8, 3, 3 and 0 violations, 25 minutes) and took 2,546 s. Its report shows no slew or load over the limit. Against the base, ``scripts/eco_wires.py`` counts 1,029 nets with other wires, 975 new nets and 8 gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack in the flow's own report (ps)
+     - Base (run L)
+     - Run N, ECO round
+     - Run N, repair round
+     - Run M, repair round
+   * - Setup ``clk``, SS
+     - 20.36
+     - 4.15
+     - 16.60
+     - 16.11
+   * - Hold ``clk``, SS
+     - 12.23
+     - 12.73
+     - 12.83
+     - 14.46
+   * - Hold ``ring_clk``, SS
+     - 24.14
+     - 24.97
+     - 24.97
+     - 19.90
+   * - Setup ``clk``, FF
+     - 180.65
+     - 180.77
+     - 180.52
+     - 180.42
+   * - Hold ``clk``, FF
+     - 4.57
+     - 2.66
+     - 4.94
+     - 4.10
+   * - Hold ``ring_clk``, FF
+     - 4.66
+     - 5.90
+     - 5.90
+     - 4.81
+
+No warning of a net or instance missing from the SPEF (STA-1650) appears in either round's log. A diagnostic on the ECO round's database and its extracted SPEF at TT (not a sign-off check) found no clock pin of a new, moved or spare flop above 52 ps; the five highest, 52.7 to 54.6 ps, are base flops of lane 0.
+
+``make signoff`` then wrote the views from run N's ``6_final.odb`` and ran ``signoff`` 1.6d with ``--record`` (``runs/excerpts/n_signoff.txt``). It gave SIGNOFF PASS with 30 checks passing and none failing, in both modes at SS, TT and FF, with ``signoff/pending`` empty. Among them are ``frozen`` (5 of 5 items, with the 16 listed exceptions and no other change of placement, pins, pin order or outline), ``equiv`` (all 45 spare flops decided), ``faults`` (20 of 20 caught), ``rtl``, ``gatesim`` (22 of 22), ``clocks``, ``slack``, DRC, LVS, electrical (no pin over at any corner), IR and power. No warning of a net or instance missing from the SPEF appears in the logs of the views. The ``[frozen]`` figures of run N against the base are 1,388 cells added, 16 removed, 2 resized, none moved and 2,011 nets rerouted. The ECO's own count (1,373 and 15 added) and the sign-off's differ by the eight renamed flops, which the round counts as added and removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run L (version 1.0)
+     - Run M
+     - Run N (version 1.1)
+   * - Setup, SS, mode func (ps)
+     - +20.4
+     - +16.1
+     - +16.6 (a lane 3 accumulator)
+   * - Hold, SS / TT / FF (ps)
+     - +5.7 / +7.3 / +4.1
+     - +6.1 / +1.0 / -1.8
+     - +6.3 / +8.0 / +4.5
+   * - Clock-pin slew, TT (ps)
+     - 54.3
+     - 70.8
+     - 54.6 (a lane 0 flop, none over)
+   * - Port skew from the mean, ``clk``, SS (ps, limit 47)
+     - 37.6
+     - 37.3
+     - 37.4
+   * - Electrical, pins over
+     - 0
+     - 0
+     - 0
+   * - Placed cells
+     - 93,945
+     - 95,220
+     - 95,317
+   * - Cell area (um2)
+     - 12,973.9
+     - 13,108.1
+     - 13,115.8
+   * - Utilization, without fill
+     - 54.0%
+     - 54.3%
+     - 54.3%
+   * - Wire (um), of it on M7
+     - 518,685, 673
+     - 529,520, 674
+     - 529,774, 675
+   * - Power, TT (mW): total, clock, sequential, combinational, SRAMs
+     - 64.4, 4.8, 1.7, 5.9, 51.9
+     - 64.5, 4.8, 1.7, 6.0, 51.9
+     - 64.5, 4.8, 1.8, 6.0, 51.9
+   * - IR drop, VDD / VSS
+     - 0.81% / 0.76%
+     - 0.81% / 0.76%
+     - 0.81% / 0.76%
+
+The least hold margin is again at the stream input ``ce_tdata[5]`` at FF (4.5 ps, run L 4.1 ps), and the worst setup path runs from the lane delay register ``first_delay[2]`` to lane 3's accumulator. Setup in mode shift has more than 4.3 ns of slack at every corner.
+
+The routed-design checks of the same ``make signoff`` all passed (``runs/excerpts/n_routed_checks.txt``): the views check and its fault run, the scan shift through all 24 chains of 505 to 507 flops with every flop's clock traced to its port (9,691 on ``clk``, 2,448 on ``ring_clk``, one change of clock along the chains, through the lockup latch), the four-state reset simulation, the SLVT share (16.55%, 15,773 of 95,317 cells), the floorplan check with the reserved M7 tracks and its fault run, the port-register skew (28.7 ps at SS and 21.5 ps at FF, run L 28.7 and 20.2, run M 28.8 and 20.3) with its fault run, and the accumulate loop of every lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Setup slack, SS (ps), run N
+     - Hold slack, FF (ps), run N
+     - Run M, setup and hold (ps)
+   * - 0
+     - 251.9
+     - 39.0
+     - 249.3, 38.6
+   * - 1
+     - 255.5
+     - 62.3
+     - 255.0, 62.4
+   * - 2
+     - 249.3
+     - 30.5
+     - 246.6, 29.7
+   * - 3
+     - 225.3
+     - 45.2
+     - 223.0, 42.6
+
+Run L's worst loop figures were 231.7 ps of setup (lane 3, SS) and 29.8 ps of hold (lane 2, FF). Lane 3's loop keeps 6.4 ps less setup slack than in run L, as the copied carry logic that loads its adder inputs would give; that cause was not traced.
+
+Release
+~~~~~~~
+
+After ``make signoff`` had written the figures to ``runs/signoff.csv``, ``signoff run signoff/galena_ime.toml -D flow=build/flow --release --out build/signoff-release -j 6`` ran on the same build, beside the routed-design checks. It was cut off after 594 s, with every check it had finished passing, when its machine stopped, and it has not completed.
+
+Layout
+~~~~~~
+
+The layout picture of run N (``make picture`` on its ``6_final.odb``, ``doc/images/layout.png``) marks in magenta the 668 cells that carry the patch's names and in white the 495 spare cells, over the unit colours. The three new copies of existing clock gates keep the gates' names and are drawn in their unit's colour. The patch cells gather over the four lanes and in the ring and configuration area at the north-west, and the 45 islands stand on a 9 by 5 grid over the core, in the same places as in run M.
 
 .. image:: ../doc/images/layout_small.png
    :width: 600
-   :alt: Run M: the ECO's cells in magenta over the lanes and the ring, the spare islands in white on a grid
+   :alt: Run N: the ECO's cells in magenta over the lanes and the ring, the spare islands in white on a grid
+
 
 What failed or went unchecked
 -----------------------------
 
 * The first run of ``make eco`` left the supply pins of the 450 spare gates and tie cells unconnected, because ``global_connect`` skips dont_touch cells, and was stopped in its detailed route. The spare script now connects them before setting dont_touch.
-* The second run's first round wrote its database and then failed on the exit status of ``scripts/eco_wires.py``, which reads the databases only. The script was fixed and the stage's stamp written for the fixed inputs without repeating the 40-minute round, so run M's first round ran with the earlier exit handling. A clean run repeats it.
-* ``make signoff`` from a clean checkout, which the release of version 1.1 needs, was not run: the base alone takes about two hours.
-* Version 1.1 is not signed off: hold at FF, clock-pin slew at TT and the equivalence of four spare flops fail (above).
+* The second run's first round wrote its database and then failed on the exit status of ``scripts/eco_wires.py``, which reads the databases only. The script was fixed and the stage's stamp written for the fixed inputs without repeating the 40-minute round, so run M's first round ran with the earlier exit handling. Run N, from a clean checkout, ran every stage in full.
+* Run M failed the sign-off on hold at FF, clock-pin slew at TT and the equivalence of four spare flops (above). Run N passed it.
+* Run M's ``6_final.sdc`` was a ``5_route.sdc`` left in the working checkout by version 1.0's flow, which the flow's step copied. The sign-off and the views read the constraints in ``constraints/``, not that file. The first clean-checkout attempt of run N stopped on the missing file, and the stages now write the round's own SDC.
+* The dry run (``make eco-dry``) was made at run M's hold margin of 3 ps and was not repeated at the 5 ps of run N. At 5 ps the round also buffers some of the base's own hold paths, which the dry run would now show too.
+* Why the equivalence check decided some spare flops behind clock gates and not others was not found. Run N's spare flops are all on free-running leaves, and all were decided.
+* The trial of run N's ECO round in the working checkout had its repair round stopped before detailed routing, to leave the memory to the clean checkout's base; the repair round of run N itself ran in full.
 * A lane flag left set through a core reset reaches no port, so no bench test catches that fault. It is a listed miss in the Galena-IME verification, section on faults, and has no ``[[fault]]`` entry, because the sign-off fails a fault that nothing catches.
 * The sign-off draws no mutant in the new logic, so the 20 faults stand in for mutants there.
 * The patch copies 582 cells into the lanes, because the base has no net for the clamp condition. The plan's flag, a load on the loop's overflow net, holds in the RTL but not in the patched layout, where the flags read copied carry logic that loads the accumulate loops' adder inputs.
