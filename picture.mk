@@ -3,6 +3,8 @@
 PICTURE_WORK := build/picture
 PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
 PICTURE_RUN ?=
+# Cells absent from this database and without a patch name are drawn as the ECO's repair buffers and gate copies; empty draws none
+PICTURE_BASE_DB ?= $(BASE_DB)
 PICTURE_IMAGES ?= doc/images
 UNIT_DB ?= $(FLOW_RESULTS)/3_place.odb
 UNIT_FAULT_DB := $(PICTURE_WORK)/unit_fault.odb
@@ -13,7 +15,15 @@ UNIT_FAULT_DB := $(PICTURE_WORK)/unit_fault.odb
 picture:
 	@if [ -z '$(PICTURE_RUN)' ]; then echo "FAIL picture: give the run label as PICTURE_RUN"; exit 1; fi
 	@mkdir -p $(PICTURE_WORK) $(PICTURE_IMAGES)
-	@rm -f $(PICTURE_WORK)/shapes.tsv
+	@rm -f $(PICTURE_WORK)/shapes.tsv $(PICTURE_WORK)/base_cells.txt
+	@if [ -n '$(PICTURE_BASE_DB)' ] && [ ! -f '$(PICTURE_BASE_DB)' ]; then \
+	  echo "FAIL picture: no base database at $(PICTURE_BASE_DB); give PICTURE_BASE_DB= for a picture without one"; exit 1; fi
+	$(if $(PICTURE_BASE_DB),printf '%s\n' 'read_db $(PICTURE_BASE_DB)' \
+	  'set names [open $(PICTURE_WORK)/base_cells.txt w]' \
+	  'foreach inst [[ord::get_db_block] getInsts] { puts $$names [$$inst getName] }' \
+	  'close $$names' > $(PICTURE_WORK)/base_cells.tcl && \
+	  $(OPENROAD) -no_init -no_splash -exit $(PICTURE_WORK)/base_cells.tcl)
+	$(if $(PICTURE_BASE_DB),UNIT_BASE_NAMES=$(PICTURE_WORK)/base_cells.txt) \
 	UNIT_DB=$(PICTURE_DB) UNIT_SHAPES=$(PICTURE_WORK)/shapes.tsv UNIT_REPORT=$(PICTURE_WORK)/picture_cells.txt \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/unit_cells.tcl 2>&1 | tee $(PICTURE_WORK)/shapes.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_WORK)/shapes.tsv $(PICTURE_IMAGES)/layout.png \

@@ -38,6 +38,8 @@ ADDED_COLOURS = {
     "Taps": 0xDADADA,
 }
 ECO_COLOUR = 0xFF00FF
+ROUND_COLOUR = 0x000000
+ROUND_FRAME_COLOUR = 0xFFFFFF
 SPARE_COLOUR = 0xFFFFFF
 MARK_FRAME_COLOUR = 0x000000
 EDGE_COLOURS = {"west": 0x00429D, "north": 0x006D2C, "east": 0x93003A, "south": 0x6A3D9A}
@@ -62,6 +64,7 @@ die = None
 macros, tracks, pins = [], [], []
 cells = {}
 eco_cells = []
+round_cells = []
 with open(arguments.shapes) as shapes:
     for line in shapes:
         kind, *fields = line.rstrip("\n").split("\t")
@@ -78,6 +81,8 @@ with open(arguments.shapes) as shapes:
             continue
         elif kind == "cell":
             cells.setdefault(fields[0], []).append(box)
+        elif kind == "eco" and fields[0] == "Other new cells":
+            round_cells.append(box)
         elif kind == "eco":
             eco_cells.append(box)
         else:
@@ -86,7 +91,7 @@ if die is None or not macros or not tracks or not pins or not cells:
     raise SystemExit(f"layout-picture: {arguments.shapes} lacks the die, macros, tracks, pins or cells")
 spare_cells = cells.pop("Spare cells", [])
 print(f"layout-picture: {sum(len(boxes) for boxes in cells.values()) + len(spare_cells)} cells, {len(macros)} macros, "
-      f"{len(tracks)} reserved tracks, {len(pins)} pins, {len(eco_cells)} ECO cells, {len(spare_cells)} spare cells")
+      f"{len(tracks)} reserved tracks, {len(pins)} pins, {len(eco_cells)} ECO cells, {len(round_cells)} other new cells, {len(spare_cells)} spare cells")
 
 # Stroke font of the viewer, which scales with the layout
 FONT = 2
@@ -136,6 +141,7 @@ def draw(text_height, text_pixels, legend_below):
     unit_shapes = {unit: layer(colour_of(unit)) for unit in cells}
     spare_marks = layer(SPARE_COLOUR, frame_width=1, frame_colour=MARK_FRAME_COLOUR)
     eco_marks = layer(ECO_COLOUR, frame_width=1, frame_colour=MARK_FRAME_COLOUR)
+    round_marks = layer(ROUND_COLOUR, frame_width=1, frame_colour=ROUND_FRAME_COLOUR)
     pin_marks = {edge: layer(colour) for edge, colour in EDGE_COLOURS.items()}
     macro_frames = layer(MACRO_COLOUR, fill=False, frame_width=3)
     # Give the text layer a white frame and the text its own colour, because the viewer marks each text origin with a dot in the frame colour
@@ -153,6 +159,7 @@ def draw(text_height, text_pixels, legend_below):
     pixel = text_height / text_pixels
     spare_marks.insert(marks(spare_cells, 6 * pixel))
     eco_marks.insert(marks(eco_cells, 4 * pixel))
+    round_marks.insert(marks(round_cells, 4 * pixel))
 
     # Draw each macro with its wrapper name along it
     for wrapper, box in macros:
@@ -184,6 +191,8 @@ def draw(text_height, text_pixels, legend_below):
     eco_entries = []
     if eco_cells:
         eco_entries.append((eco_marks, f"ECO cells ({len(eco_cells):,})"))
+    if round_cells:
+        eco_entries.append((round_marks, f"Repair buffers and gate copies of the ECO ({len(round_cells):,})"))
     if spare_cells:
         eco_entries.append((spare_marks, f"Spare cells ({len(spare_cells):,})"))
     legend = [

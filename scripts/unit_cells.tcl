@@ -202,6 +202,35 @@ if {$eco_total == 0} {
   }
   lappend lines [format "%-26s %8d %10d %12.1f" "ECO total" {*}$eco_sums]
 }
+# Cells absent from a base database that carry no patch name: the ECO rounds' repair buffers and the copies of clock gates
+# Fill, taps and spare cells are left out, because the round replaces the fill and the spare cells have a mark of their own.
+set round_members {}
+if {[info exists ::env(UNIT_BASE_NAMES)]} {
+  if {![file exists $::env(UNIT_BASE_NAMES)]} {
+    fail "no list of base cells at $::env(UNIT_BASE_NAMES)"
+  }
+  set names [open $::env(UNIT_BASE_NAMES)]
+  set base_names [dict create]
+  foreach name [split [read -nonewline $names] \n] { dict set base_names $name 1 }
+  close $names
+  if {[dict size $base_names] == 0} {
+    fail "the list of base cells $::env(UNIT_BASE_NAMES) is empty"
+  }
+  set round_kinds [dict create]
+  foreach class [dict keys $cells] {
+    if {$class in {Fill Taps {Spare cells}}} continue
+    foreach inst $members($class) {
+      if {[eco_kind_of $inst] ne "" || [dict exists $base_names [$inst getName]]} continue
+      lappend round_members $inst
+      dict incr round_kinds "$class, [[$inst getMaster] getName]"
+    }
+  }
+  lappend lines "" "Other new cells, absent from the base and without a patch name: [llength $round_members]"
+  foreach kind [lsort -dictionary [dict keys $round_kinds]] {
+    lappend lines [format "  %-50s %6d" $kind [dict get $round_kinds $kind]]
+  }
+}
+
 foreach line $lines { puts $line }
 puts [format "unit-cells: %d standard cells in %d rows match the database, with %d macros (%.1f um2) left out" \
   $standard_cells [llength $order] [llength $macros] $macro_area]
@@ -272,6 +301,9 @@ if {[info exists ::env(UNIT_SHAPES)]} {
   # Repeat the ECO's cells, for the marks over their units
   foreach inst $eco_members {
     puts $shapes "eco\t[eco_kind_of $inst]\t[box [$inst getBBox]]"
+  }
+  foreach inst $round_members {
+    puts $shapes "eco\tOther new cells\t[box [$inst getBBox]]"
   }
   close $shapes
   puts "unit-cells: wrote $::env(UNIT_SHAPES) with $tracks reserved tracks"
