@@ -83,11 +83,11 @@ Layout
 
 .. image:: images/layout.png
    :width: 100%
-   :alt: Routed galena_ime of run N, cells coloured by unit, ECO cells in magenta and spare cells in white
+   :alt: Routed galena_ime of run O, cells coloured by unit, ECO cells in magenta and black, spare cells in white
 
-The picture shows the routed database of run N, version 1.1 (``make picture`` on the ECO's ``6_final.odb``, fill left out). Its placement is that of run L, and so of run I, apart from the cells that the ECO adds. Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The data flows from west to east as the zones intend. The channel-estimate ingest lies against the west edge beside the ``ce_*`` pins, and the precoder, the largest unit on the input side, fills the space around the three input SRAMs and east of ``u_res_ram``. The four lanes take the middle of the core between ``u_res_ram`` and ``u_cov_ram0``, with the preload registers and the write-back below them on the side of the covariance banks, and the signal averager north of them. Lanes 2 and 3 are each split in two, a part north and a part south of lanes 0 and 1. The SINR front end surrounds ``u_cov_ram0`` and ``u_cov_ram1``, the record queue runs along the north edge on both sides of ``u_sig_ram``, and the egress sits at the east edge beside the ``rec_*`` pins. The register ring, the configuration registers and the sequencer share the north-west corner. The CSI-IM ingest lies in the band above the input SRAMs, near ``u_res_ram``, which it writes, and not in the ingest zone at the west edge. The faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
+The picture shows the routed database of run O, version 1.1 (``make picture`` on the ECO's ``6_final.odb``, fill left out), which repeats run N. Its placement is that of run L, and so of run I, apart from the cells that the ECO adds. Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The data flows from west to east as the zones intend. The channel-estimate ingest lies against the west edge beside the ``ce_*`` pins, and the precoder, the largest unit on the input side, fills the space around the three input SRAMs and east of ``u_res_ram``. The four lanes take the middle of the core between ``u_res_ram`` and ``u_cov_ram0``, with the preload registers and the write-back below them on the side of the covariance banks, and the signal averager north of them. Lanes 2 and 3 are each split in two, a part north and a part south of lanes 0 and 1. The SINR front end surrounds ``u_cov_ram0`` and ``u_cov_ram1``, the record queue runs along the north edge on both sides of ``u_sig_ram``, and the egress sits at the east edge beside the ``rec_*`` pins. The register ring, the configuration registers and the sequencer share the north-west corner. The CSI-IM ingest lies in the band above the input SRAMs, near ``u_res_ram``, which it writes, and not in the ingest zone at the west edge. The faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
 
-Two kinds of mark lie over the units. The cells that the ECO of version 1.1 adds are magenta. They are the 668 cells that carry the patch's names, the registers that version 1.1 adds among them, and most of them lie in the lanes zone, because 582 of them rebuild the top carries of the lanes' adders (run record "Functional ECO for version 1.1"). The patch's three new copies of existing clock gates keep the gates' names and are drawn in the colour of their unit. The rest lie beside the configuration registers and the ring, which they extend. The spare cells are white, one group at each island of the grid described below. A mark is drawn larger than its cell so that it shows in the small picture as well, so it gives a place rather than an area. Buffers from the ECO's own repair are grey with the other repair buffers, and the legend gives the number of cells under each mark.
+Three kinds of mark lie over the units. The cells that the ECO of version 1.1 adds are magenta. They are the 668 cells that carry the patch's names, the registers that version 1.1 adds among them, and most of them lie in the lanes zone, because 582 of them rebuild the top carries of the lanes' adders (run record "Functional ECO for version 1.1"). The rest lie beside the configuration registers and the ring, which they extend. The cells that are absent from the rebuilt base and carry no patch name are black: the 214 buffers of the two post-route rounds, mostly hold buffers, the patch's three new copies of existing clock gates, which keep the gates' names, and the eight ring flops of bits 71:64 under their new names. The spare cells are white, one group at each island of the grid described below. A mark is drawn larger than its cell so that it shows in the small picture as well, so it gives a place rather than an area. The legend gives the number of cells under each mark.
 
 Spare-cell islands
 ------------------

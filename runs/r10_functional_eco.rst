@@ -416,12 +416,25 @@ After ``make signoff`` had written the figures to ``runs/signoff.csv``, ``signof
 Layout
 ~~~~~~
 
-The layout picture of run N (``make picture`` on its ``6_final.odb``, ``doc/images/layout.png``) marks in magenta the 668 cells that carry the patch's names and in white the 495 spare cells, over the unit colours. The three new copies of existing clock gates keep the gates' names and are drawn in their unit's colour. The patch cells gather over the four lanes and in the ring and configuration area at the north-west, and the 45 islands stand on a 9 by 5 grid over the core, in the same places as in run M.
+The layout picture (``make picture``, ``doc/images/layout.png``), now drawn from run O's ``6_final.odb`` (section "Run O"), marks in magenta the 668 cells that carry the patch's names, in white the 495 spare cells and in black the 225 other cells absent from the base, over the unit colours. The picture first drawn from run N left those 225 cells, among them the three new copies of clock gates, in their unit's colour. The patch cells gather over the four lanes and in the ring and configuration area at the north-west, and the 45 islands stand on a 9 by 5 grid over the core, in the same places as in run M.
 
 .. image:: ../doc/images/layout_small.png
    :width: 600
-   :alt: Run N: the ECO's cells in magenta over the lanes and the ring, the spare islands in white on a grid
+   :alt: Run O: the ECO's cells in magenta over the lanes and the ring, the other new cells in black, the spare islands in white on a grid
 
+
+Run O
+-----
+
+Run O repeats run N from the start at one commit, because run N's release run was cut off when its machine stopped and its build was lost with that machine. It is ``make signoff`` in a fresh clone of commit 76519ca, the flow of run N, with ``build/`` a new, empty folder on a new machine, at eight threads, with no fast-forward during the run. It ran beside two CI runs in its first three hours.
+
+* The rebuilt base's final netlist, DEF and SDC have the SHA-256 checksums ``67ceed07...984365c`` (``6_final.v``), ``60f0746f...f4a9be`` (``6_final.def``) and ``f2956dfe...e1566a`` (``6_final.sdc``), and its detailed route passed through run L's violation counts (7,614 at 80% of the first pass, none at the end).
+* The ECO round gave run N's counts: 198 hold buffers, 1,373 cells added and 16 removed, 1,736 nets, and the router's passes 4,288, 538, 456, 36, 4, 3, 3, 1 and 0. The repair round again added 2 buffers on one net and 13 hold buffers, and its router passes were 76, 15, 8, 3, 3 and 0. ``scripts/eco_wires.py`` again counts 1,029 nets with other wires, 975 new and 8 gone.
+* The stages took longer than in run N on this machine: base routing 4,743 s, the ECO stage 5,425 s (run N 3,141 s), the repair stage 4,691 s (run N 2,546 s).
+
+The sign-off step of run O and a release run on its build had not finished when this record was written: 29 of the sign-off's 30 checks had passed, with the fault runs still running, and none had failed.
+
+The layout picture (``doc/images/layout.png``) is drawn from run O's ``6_final.odb``. It marks in black the 225 cells that are absent from the rebuilt base and carry no patch name (``runs/excerpts/o_picture_cells.txt``): the 214 repair buffers of the two rounds, the three new copies of clock gates (ICGx3) and the eight ring flops of bits 71:64 under their new names.
 
 What failed or went unchecked
 -----------------------------

@@ -192,7 +192,7 @@ def draw(text_height, text_pixels, legend_below):
     if eco_cells:
         eco_entries.append((eco_marks, f"ECO cells ({len(eco_cells):,})"))
     if round_cells:
-        eco_entries.append((round_marks, f"Repair buffers and gate copies of the ECO ({len(round_cells):,})"))
+        eco_entries.append((round_marks, f"Other cells absent from the base ({len(round_cells):,})"))
     if spare_cells:
         eco_entries.append((spare_marks, f"Spare cells ({len(spare_cells):,})"))
     legend = [
