@@ -262,4 +262,4 @@ The earliest ``clk`` register is 15.8 ps earlier at SS than in run M's models (2
 
 In run N, ``make views-check`` passed on these views in the routed-design checks of ``make signoff``. The abstract has the macro ``galena_ime`` at 246.24 x 164.16 um with the 403 pins of the pin order file, the 1,282 reserved M7 tracks are free with the 3,208 M7 shapes beside them, and each of the three models has the cell ``galena_ime`` with 403 pins. ``make views-check-fault`` failed the check on a copy with one obstruction moved onto reserved track 41, as it must. The scan shift through all 24 chains and the four-state reset simulation both ran on ``galena_ime.v`` and passed. The sign-off's ``[frozen]`` check found no change of outline, pins or pin order against version 1.0's database.
 
-The sign-off of run N gave SIGNOFF PASS, so these are the signed-off views of version 1.1; ``signoff run --release`` on the same build was cut off when its machine stopped and has not completed. The sessions that wrote ``galena_ime.sdc`` and the three timing models read every net of the SPEF: their logs hold no warning of a missing net or instance (run M's held 139, for the counter's new clock gate). The models were not compared with a flat timing run of the netlist and its SPEF, and their arcs through the SRAMs are estimates, as for run L.
+The sign-off of run N gave SIGNOFF PASS, so these are the signed-off views of version 1.1; ``signoff run --release`` on run N's build was cut off when its machine stopped, and on the build of run O, its repeat, it gave SIGNOFF PASS. The sessions that wrote ``galena_ime.sdc`` and the three timing models read every net of the SPEF: their logs hold no warning of a missing net or instance (run M's held 139, for the counter's new clock gate). The models were not compared with a flat timing run of the netlist and its SPEF, and their arcs through the SRAMs are estimates, as for run L.

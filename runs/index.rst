@@ -257,4 +257,4 @@ Run M is version 1.1, built as a functional ECO on version 1.0's routed layout r
 
 Run N is version 1.1 as released: ``make signoff`` in a fresh clone with an empty ``build/``, with the new clock gate in its own module instance, sized and placed as the tree step does, copies of existing gates for registers taken in groups, spare flops on free-running leaves and a hold margin of 5 ps (flow of commit 76519ca). Its sign-off gave SIGNOFF PASS with 30 checks passing, every routed-design check passed, and ``signoff run --release`` on its build was cut off when its machine stopped and has not completed. The same record gives it in section "Run N".
 
-Run O repeats run N from the start at one commit, in a fresh clone of commit 76519ca on a new machine, after run N's release run was cut off with its machine. Its base, ECO round and repair round gave run N's counts. The same record gives it in section "Run O".
+Run O repeats run N from the start at one commit, in a fresh clone of commit 76519ca on a new machine, after run N's release run was cut off with its machine. Its base, ECO round and repair round gave run N's counts, its sign-off gave SIGNOFF PASS with 30 checks, and ``signoff run --release`` on its build passed. The same record gives it in section "Run O".

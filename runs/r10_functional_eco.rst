@@ -432,7 +432,7 @@ Run O repeats run N from the start at one commit, because run N's release run wa
 * The ECO round gave run N's counts: 198 hold buffers, 1,373 cells added and 16 removed, 1,736 nets, and the router's passes 4,288, 538, 456, 36, 4, 3, 3, 1 and 0. The repair round again added 2 buffers on one net and 13 hold buffers, and its router passes were 76, 15, 8, 3, 3 and 0. ``scripts/eco_wires.py`` again counts 1,029 nets with other wires, 975 new and 8 gone.
 * The stages took longer than in run N on this machine: base routing 4,743 s, the ECO stage 5,425 s (run N 3,141 s), the repair stage 4,691 s (run N 2,546 s).
 
-The sign-off step of run O gave SIGNOFF PASS with 30 checks passing and none failing (``runs/excerpts/o_signoff.txt``), and recorded in ``runs/signoff.csv`` the same figures as run N. A release run on its build had not finished when this record was written.
+The sign-off step of run O gave SIGNOFF PASS with 30 checks passing and none failing (``runs/excerpts/o_signoff.txt``), and recorded in ``runs/signoff.csv`` the same figures as run N. ``signoff run signoff/galena_ime.toml -D flow=build/flow --release --out build/signoff-release -j 8`` was started on run O's build while the sign-off's fault runs were still running, with run N's recorded figures in ``runs/signoff.csv``, which run O's sign-off then wrote again unchanged. It gave SIGNOFF PASS with 31 checks passing (``runs/excerpts/o_release.txt``), so version 1.1 is released on run O's build.
 
 The layout picture (``doc/images/layout.png``) is drawn from run O's ``6_final.odb``. It marks in black the 225 cells that are absent from the rebuilt base and carry no patch name (``runs/excerpts/o_picture_cells.txt``): the 214 repair buffers of the two rounds, the three new copies of clock gates (ICGx3) and the eight ring flops of bits 71:64 under their new names.
 
