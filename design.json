@@ -4,6 +4,7 @@
     "rtl/galena_clock_gate.sv",
     "rtl/galena_sync.sv",
     "rtl/galena_reset_sync.sv",
+    "rtl/galena_clear_flop.sv",
     "rtl/galena_ram_256x128.sv",
     "rtl/galena_ram_256x64.sv",
     "rtl/ime_csa_tree.sv",

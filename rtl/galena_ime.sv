@@ -39,6 +39,7 @@ module galena_ime #(
 
   logic                reset;
   logic                ring_reset;
+  logic                ring_clear;
 
   // Packet buffers
   logic [1:0]          buffer_full;
@@ -114,14 +115,16 @@ module galena_ime #(
     .clk       (clk),
     .reset_n   (rst_n),
     .test_mode (test_mode),
-    .reset     (reset)
+    .reset     (reset),
+    .clear     ()
   );
 
   galena_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .reset_n   (ring_rst_n),
     .test_mode (test_mode),
-    .reset     (ring_reset)
+    .reset     (ring_reset),
+    .clear     (ring_clear)
   );
 
   // Ingest
@@ -300,6 +303,7 @@ module galena_ime #(
   ime_ring u_ring (
     .ring_clk           (ring_clk),
     .ring_reset         (ring_reset),
+    .ring_clear         (ring_clear),
     .scan_en            (scan_en),
     .ring_in            (ring_in),
     .ring_out           (ring_out),

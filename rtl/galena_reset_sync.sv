@@ -4,7 +4,8 @@ module galena_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic clear
 );
 
   logic stage1_n;
@@ -32,5 +33,9 @@ module galena_reset_sync (
   end
 
   assign reset = test_mode ? !reset_n : !delay2_n;
+
+  // Drive the clear of registers that must drop with the pin
+  // It asserts with the pin and releases on a clock edge, two edges before the internal reset.
+  assign clear = test_mode ? !reset_n : !stage2_n;
 
 endmodule

@@ -30,6 +30,7 @@ module ime_config (
 );
 
   logic                config_request_sync;
+  logic                config_request_seen;
   logic                config_copy;
   logic                table_clk;
   logic                hypothesis_clk;
@@ -61,13 +62,22 @@ module ime_config (
 
   // Copy the update register on a new request
   // The ring holds the update register still until the acknowledge returns.
-  assign config_copy = config_request_sync && !config_acknowledge && !reset;
+  // The synchronized request must be high at two edges in a row after the
+  // reset, because a power-up value left in the synchronizer must never be copied.
+  always_ff @(posedge clk) begin
+    if (reset)
+      config_request_seen <= 1'b0;
+    else
+      config_request_seen <= config_request_sync;
+  end
+
+  assign config_copy = config_request_sync && config_request_seen && !config_acknowledge && !reset;
 
   always_ff @(posedge clk) begin
     if (reset)
       config_acknowledge <= 1'b0;
     else
-      config_acknowledge <= config_request_sync;
+      config_acknowledge <= config_request_sync && config_request_seen;
   end
 
   // Enable and interferer counts

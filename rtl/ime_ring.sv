@@ -3,6 +3,7 @@
 module ime_ring (
   input  logic           ring_clk,
   input  logic           ring_reset,
+  input  logic           ring_clear,
   input  logic           scan_en,
 
   // Ring ports
@@ -32,6 +33,7 @@ module ime_ring (
   logic                 config_acknowledge_sync;
   logic                 status_acknowledge_sync;
   logic                 update_accept;
+  logic                 config_request_next;
   logic                 update_refuse;
   logic                 status_load;
   logic                 shift_low_clk;
@@ -96,8 +98,8 @@ module ime_ring (
   // port must read 0 from the edge at which it asserts.
   assign ring_out = shift_register[0] && !ring_reset;
 
-  // Accept an update only with the handshake idle
-  assign update_accept = ring_update && !ring_reset && !config_request && !config_acknowledge_sync;
+  // Accept an update only with the handshake idle and the ring out of reset
+  assign update_accept = ring_update && !ring_reset && !ring_clear && !config_request && !config_acknowledge_sync;
   assign update_refuse = ring_update && !ring_reset && (config_request || config_acknowledge_sync);
 
   // Update register
@@ -114,15 +116,27 @@ module ime_ring (
     update_register <= shift_register;
   end
 
-  // Configuration request
-  always_ff @(posedge ring_clk) begin
+  // Raise and withdraw the configuration request
+  // It clears as soon as ring_rst_n falls, because a core that leaves its
+  // reset before the ring's internal reset asserts must never see a request
+  // that the ring did not raise.
+  always_comb begin
     if (ring_reset)
-      config_request <= 1'b0;
+      config_request_next = 1'b0;
     else if (update_accept)
-      config_request <= 1'b1;
+      config_request_next = 1'b1;
     else if (config_acknowledge_sync)
-      config_request <= 1'b0;
+      config_request_next = 1'b0;
+    else
+      config_request_next = config_request;
   end
+
+  galena_clear_flop u_config_request (
+    .clk      (ring_clk),
+    .clear    (ring_clear),
+    .data_in  (config_request_next),
+    .data_out (config_request)
+  );
 
   // Count refused updates, holding at 255
   galena_clock_gate u_refused_gate (
