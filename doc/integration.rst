@@ -154,7 +154,7 @@ The specification's static drop limit is 3% of the supply on each rail, 21 mV at
 Clocks
 ------
 
-``clk`` (941 ps) and ``ring_clk`` (10 ns) are asynchronous in operation and need no balance against each other. In mode ``shift`` both come from the tester at 10 ns, in phase at the pins, as ``constraints/shift.sdc`` assumes.
+``clk`` (941 ps) and ``ring_clk`` (10 ns) are asynchronous in operation and need no balance against each other. Either clock may stop outside reset. The other domain goes on, a configuration request waits until ``clk`` runs again, and the status word is not refreshed while ``clk`` is stopped. In mode ``shift`` both come from the tester at 10 ns, in phase at the pins, as ``constraints/shift.sdc`` assumes.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. Deliver the clock to the pin of a copy earlier than to your registers that exchange data with it, by the mean insertion delay below. ``make clock-report`` gives these figures on the final database with its extracted parasitics. The timing model of each corner, the typical one included, carries the earliest and latest arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin. The port-register spread is the difference in arrival between the earliest and latest registers that capture or launch a port of the clock's interfaces.
 
@@ -232,7 +232,9 @@ The functional ports keep their budgets in both modes. The last column is the wh
 Resets
 ------
 
-Each reset is asserted and released asynchronously at its pin, and the block synchronizes it in its own domain. You can use either alone, in any order and at any time. The Galena-IME interface gives the outcome of each, in mid-traffic and in the first cycle after it ends, in section "Resets". Keep both clocks running while a reset is low, because every register outside the two synchronizers resets on clock edges.
+Each reset is asserted and released asynchronously at its pin, and the block synchronizes it in its own domain. After power-up you can use either alone, in any order and at any time. The Galena-IME interface gives the outcome of each, in mid-traffic and in the first cycle after it ends, in section "Resets". Keep both clocks running while a reset is low, because every register outside the two synchronizers and the ring's request flop resets on clock edges.
+
+At power-up, ``ring_rst_n`` must be low before ``rst_n`` rises, with a rising ``clk`` edge between the fall of ``ring_rst_n`` and the rise of ``rst_n``. Asserting both pins together meets the rule, whatever the order in which they are released. The ring clears its configuration request as soon as ``ring_rst_n`` falls, so the core never leaves its reset to find a request that the ring did not raise. The block cannot tell a power-up request of a ring that was never reset from a real one, so the rule is yours to keep. The interface, section "Resets", says what the core copies when it is not kept.
 
 .. list-table::
    :header-rows: 1

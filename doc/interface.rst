@@ -179,9 +179,9 @@ One packet carries the port channel estimates of one CSI-RS resource, for one to
    * - ``6:3``
      - Resource sequence number (0 to 15, counting up by one a resource and wrapping)
 
-``ce_tuser`` is read on the first beat of a packet only. A packet is accepted when its ``ce_tlast`` comes on beat 64, 128, 192 or 256. A packet with ``ce_tlast`` on any other beat, or with no ``ce_tlast`` by beat 256, is dropped whole and counts once in ``ce_dropped``. Beats after the 256th are taken and thrown away until ``ce_tlast``. A dropped packet produces no record and frees its buffer.
+``ce_tuser`` is read on the first beat of a packet only. A packet is accepted when its ``ce_tlast`` comes on beat 64, 128, 192 or 256. A packet with ``ce_tlast`` on any other beat, or with no ``ce_tlast`` by beat 256, is dropped whole and counts once in ``ce_dropped`` when its ``ce_tlast`` is taken. Beats after the 256th are taken and thrown away until ``ce_tlast``. A dropped packet produces no record and frees its buffer.
 
-The block has two packet buffers, filled in turn. ``ce_tready`` stays low while neither is free, so a source that is ahead of the engine waits. A buffer is free again in the cycle after the engine has read the last PRB of its resource.
+The block has two packet buffers, filled in turn. ``ce_tready`` is high while a buffer is free and stays low while neither is free, so a source that is ahead of the engine waits. A buffer is free again in the cycle after the engine has read the last PRB of its resource.
 
 Residual records
 ----------------
@@ -218,7 +218,7 @@ One packet of five beats carries the CSI-IM residual covariance of one resource 
    * - ``5:2``
      - Resource sequence number, as on ``ce_tuser``
 
-A packet whose ``cim_tlast`` comes on beat 5 is accepted into the residual queue. Any other packet is dropped and counts once in ``cim_dropped``, and beats after the fifth are thrown away until ``cim_tlast``. The queue holds 51 records. ``cim_tready`` stays low while it is full, and it can also fall for one cycle while the engine reads a record from the queue, because that read wins the memory port.
+A packet whose ``cim_tlast`` comes on beat 5 is accepted into the residual queue. Any other packet is dropped and counts once in ``cim_dropped`` when its ``cim_tlast`` leaves the input buffer, and beats after the fifth are thrown away until ``cim_tlast``. The queue holds 51 records. ``cim_tready`` stays low while it is full, and the first beat of the next record can wait in the input buffer. It can also fall for up to five cycles while the engine reads the five words of a record from the queue, because each read wins the memory port.
 
 Pairing of records and subbands
 -------------------------------
@@ -299,7 +299,7 @@ The ring is a 1,185-bit shift register with an update register of the same lengt
    * - Inputs
      - Action
    * - ``ring_capture`` = 1
-     - Shift register bits 71:0 take the status word. Bits above 71 keep their value. ``ring_shift`` is ignored.
+     - Shift register bits 71:0 take the status word as it was before the edge. Bits above 71 keep their value. ``ring_shift`` is ignored.
    * - ``ring_capture`` = 0, ``ring_shift`` = 1
      - The shift register moves one place toward bit 0. Bit 1,184 takes ``ring_in``.
    * - ``ring_update`` = 1, no request pending
@@ -309,7 +309,7 @@ The ring is a 1,185-bit shift register with an update register of the same lengt
 
 ``ring_out`` is shift register bit 0, so you write a configuration by shifting its bit 0 in first and its bit 1,184 last, and you read the status word bit 0 first, right after a capture. ``ring_update`` acts on the value before the edge, so it can share an edge with ``ring_shift`` or ``ring_capture``.
 
-A request is pending from the edge that raises it until the core has acknowledged it and the acknowledgement has come back through the synchronizers, which takes about three ``ring_clk`` cycles once the core has copied. The core copies the update register into its active table at most a few ``clk`` cycles after it sees the request. Then every resource that the engine selects later uses the new table. The engine selects a resource when the previous resource's last subband starts or is skipped, or, with the engine idle, as soon as the resource's packet is complete. A resource therefore runs with one configuration from start to end.
+The core copies the update register into its active table at the fourth or fifth ``clk`` edge after the ``ring_clk`` edge that raises the request. The request is pending until the acknowledgement has risen and fallen again through the ring's synchronizer, so an update at any of the five ``ring_clk`` edges after the raising edge is refused. Then every resource that the engine selects later uses the new table. The engine selects a resource when the previous resource's last subband starts or is skipped, or, with the engine idle, as soon as the resource's packet is complete. A resource therefore runs with one configuration from start to end.
 
 .. list-table:: Configuration layout (shift and update register)
    :header-rows: 1
@@ -360,7 +360,7 @@ Hypothesis 0 is the serving precoder. Hypotheses 1 to ``n`` are the interferers.
 
 ``acc_saturated`` counts a subband when ``sat40`` clamped any accumulator value in it, in any lane, at any step, the first step (preload plus product) included, in the real or the imaginary part. A subband counts once however many values were clamped. It counts at the clock edge at which the subband's covariance is copied into the write-back shadows, so the count is up to date before the subband's result record leaves. A skipped or dropped subband counts nothing. The result record itself does not show saturation, so you compare ``acc_saturated`` before and after a run of subbands to learn whether any of them was clamped.
 
-The 8-bit counters stop at 255. Every counter but ``update_refused`` lives in the ``clk`` domain. The core copies them all at one ``clk`` edge into a holding register and hands that copy to the ring over a request and acknowledge pair, so a captured word is always a set of values that the counters held together. The copy is refreshed continually, and a captured word is at most about 12 ``ring_clk`` cycles old.
+The 8-bit counters stop at 255. Every counter but ``update_refused`` lives in the ``clk`` domain. The core copies them all at one ``clk`` edge into a holding register and hands that copy to the ring over a request and acknowledge pair, so a captured word is always a set of values that the counters held together. The copy is refreshed continually, and a captured word is at most 12 ``ring_clk`` cycles old while ``clk`` runs.
 
 ``acc_saturated`` is new in version 1.1. In version 1.0 the status word is 64 bits wide, and a capture loads shift register bits 63:0 only.
 
@@ -377,7 +377,7 @@ Wherever two requests can meet, the outcome is fixed:
      - Outcome
    * - Residual bank
      - Queue write from ``cim_`` and preload read by the engine in one cycle
-     - The read wins. The write waits in the input buffer, and ``cim_tready`` can fall for that cycle.
+     - The read takes five cycles and wins each of them. The write waits in the input buffer, and ``cim_tready`` can fall for up to five cycles.
    * - Covariance banks
      - Write-back and read by the SINR front end in one cycle
      - The write wins, and the read waits a cycle. Only the result timing can show it.
@@ -417,7 +417,7 @@ Each reset is asserted asynchronously at its pin and acts inside the block on th
    * - While the core is in reset
      - The core's counters (``ce_dropped``, ``cim_dropped``, ``residual_discarded``, ``subband_skipped``, ``resource_dropped``, ``records_sent`` and ``acc_saturated``) are 0. A subband that was running is dropped and does not count in ``acc_saturated``.
    * - After the fourth rising ``clk`` edge after ``rst_n`` rises
-     - ``ce_tready`` and ``cim_tready`` are high, and a beat offered in that cycle is taken at the next edge as the first beat of a packet. A configuration request still pending in the ring is copied a few cycles later.
+     - ``ce_tready`` and ``cim_tready`` are high, and a beat offered in that cycle is taken at the next edge as the first beat of a packet. A configuration request still pending in the ring is copied at the sixth rising ``clk`` edge after ``rst_n`` rises.
 
 Sources must restart on a packet boundary after a core reset. The ring is not touched by a core reset.
 
@@ -426,11 +426,15 @@ Sources must restart on a packet boundary after a core reset. The ring is not to
 
    * - When
      - What you see
-   * - From the second rising ``ring_clk`` edge after ``ring_rst_n`` falls
-     - The shift register, ``ring_out``, the ring's status copy and ``update_refused`` are 0. A pending request is withdrawn.
-   * - While the ring is in reset
-     - ``ring_shift``, ``ring_update`` and ``ring_capture`` are ignored. The update register keeps its value, so a copy that the core has already started finishes with intact contents. The core, its active table and the running resource are not touched.
+   * - From the fall of ``ring_rst_n``
+     - A pending request is withdrawn, and ``ring_update`` is ignored. The update register keeps its value, so a copy that the core has already started finishes with intact contents.
+   * - From the second rising ``ring_clk`` edge after the fall
+     - ``ring_out`` is 0. The first two edges still act on ``ring_shift`` and ``ring_capture``. From the third edge the shift register, the ring's status copy and ``update_refused`` are 0.
+   * - From the third edge after the fall to the fourth after the rise
+     - ``ring_shift`` and ``ring_capture`` are ignored as well. The core, its active table and the running resource are not touched.
    * - After the fourth rising ``ring_clk`` edge after ``ring_rst_n`` rises
      - The ring acts on its inputs again from the next edge. A capture in that cycle loads the status word, which is 0 until the first hand-over after the reset completes.
 
-``ring_rst_n`` must stay low for at least two ``ring_clk`` cycles. A request withdrawn by a ring reset may still have been copied, if the core saw it before the withdrawal reached it. The withdrawal reaches the core within three ``clk`` cycles.
+``ring_rst_n`` must stay low for at least two ``ring_clk`` cycles. A request withdrawn by a ring reset may still be copied, if the core saw it before the withdrawal reached it. The copy then comes at the first or second rising ``clk`` edge after the fall of ``ring_rst_n``, counting only edges while ``clk`` runs, and never later.
+
+At power-up, ``ring_rst_n`` must be low before ``rst_n`` rises, with a rising ``clk`` edge between the two (Galena-IME integration, section "Resets"). The request and the update register power up at unknown values, and only a ring reset clears the request. If the core leaves its reset before the ring has been reset, it can copy the update register's power-up contents as a configuration. ``enable``, the interferer counts and the hypotheses are then unknown, and packets can run with them and produce records, until you write a configuration through the ring or reset the core again after a ring reset.

@@ -132,7 +132,7 @@ Throughput
 
 With ``n`` of 2 or more, an interferer vector leaves the precoder every ``E`` cycles, which is 3 at four lanes. With ``n`` = 1 a PRB takes 4 cycles. Subbands and resources follow each other with no bubble when the next subband's packet buffer is complete, its residual record is already in the preload shadows, the write-back shadows are empty and the record queue has room.
 
-A residual record that arrives late costs a bubble at the boundary. The subband then starts at most 8 cycles after the record's last beat is taken. A skipped subband costs the same fetch time, because the record of the subband after it is read only then.
+A residual record that arrives late costs a bubble at the boundary. The subband's first read (edge 0) then comes at most 8 cycles after the record's last beat is taken. A skipped subband costs the same fetch time, because the record of the subband after it is read only then.
 
 Admission and selection
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,16 +207,18 @@ Both clocks have 28 ps of setup and 8 ps of hold uncertainty, with 5% on-chip va
 
 The ``clk`` registers that capture or launch the ``ce_``, ``cim_`` and ``rec_`` ports must lie within 30 ps of each other in clock arrival, at the slow and at the fast corner.
 
-Each reset pin is asserted asynchronously into a two-flop synchronizer in its own domain, and the synchronizer's output passes through two more plain flip-flops. Their output is the domain's internal reset, which asserts and releases only on clock edges. It drives every synchronous reset, every clock gate's enable, and the gating of ``ce_tready``, ``cim_tready`` and ``rec_tvalid``. Because the internal reset is a register, a reset of this block never changes a handshake signal between clock edges, and a neighbour on ``clk`` can sample it safely. Every register but the synchronizers resets synchronously, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` makes the internal reset follow the pin directly.
+Each reset pin is asserted asynchronously into a two-flop synchronizer in its own domain, and the synchronizer's output passes through two more plain flip-flops. Their output is the domain's internal reset, which asserts and releases only on clock edges. It drives every synchronous reset, every clock gate's enable, and the gating of ``ce_tready``, ``cim_tready`` and ``rec_tvalid``. Because the internal reset is a register, a reset of this block never changes a handshake signal between clock edges, and a neighbour on ``clk`` can sample it safely. Every register but the synchronizers and the ring's configuration request resets synchronously, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` makes the internal reset follow the pin directly.
 
-Configuration crosses from the ring to the core as the update register, which is held still while the request is pending. The core sees the request through a two-flop synchronizer and copies the register in one cycle. The acknowledge crosses back through a two-flop synchronizer. The ring's acknowledge synchronizer has no reset, so that after a ring reset it shows the core's real acknowledge and a new request is not raised on a stale one. The status word crosses the other way in the same manner. The core freezes a copy of its counters in a holding register, raises an acknowledge, and the ring loads the copy once the synchronized acknowledge arrives.
+The ring's configuration request must be gone before a short core reset ends, which can be long before the ring's internal reset asserts. Its flop is therefore cleared asynchronously by the ring synchronizer's second stage, which asserts with the pin and releases on a ``ring_clk`` edge two edges before the internal reset, or by the pin itself with ``test_mode`` at 1. The flop sits in a module of its own and stays off the scan chains like the synchronizers. The ring accepts no update while that clear is asserted. On the core side, the copy needs the synchronized request at two ``clk`` edges in a row after the core reset, so a power-up value left in the synchronizer is never copied.
+
+Configuration crosses from the ring to the core as the update register, which is held still while the request is pending. The core sees the request through a two-flop synchronizer, registers it once more, and copies the register in one cycle. The acknowledge crosses back through a two-flop synchronizer. The ring's acknowledge synchronizer has no reset, so that after a ring reset it shows the core's real acknowledge and a new request is not raised on a stale one. The status word crosses the other way in the same manner. The core freezes a copy of its counters in a holding register, raises an acknowledge, and the ring loads the copy once the synchronized acknowledge arrives.
 
 Clock gates are ICG cells behind a wrapper, placed on every register group that has an enable. Their test enable is ``scan_en``, and their enable includes the domain's internal reset, so a gated group still takes its reset.
 
 Scan
 ----
 
-Full scan uses 24 chains whose lengths lie within 5% of each other. Plain flip-flops are replaced by SDFH scan flops after floorplan, and the chains are stitched by location after global placement. A chain that passes from ``ring_clk`` flops to ``clk`` flops has a lockup latch (DLLx1) at that point. The reset synchronizer flops stay off the chains, and no chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with the outputs tied low, so that the RTL, the netlist and the abstract agree.
+Full scan uses 24 chains whose lengths lie within 5% of each other. Plain flip-flops are replaced by SDFH scan flops after floorplan, and the chains are stitched by location after global placement. A chain that passes from ``ring_clk`` flops to ``clk`` flops has a lockup latch (DLLx1) at that point. The reset synchronizer flops and the ring's request flop stay off the chains, and no chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with the outputs tied low, so that the RTL, the netlist and the abstract agree.
 
 Timing budget
 -------------
