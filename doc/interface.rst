@@ -244,7 +244,7 @@ The outcome therefore depends only on the order of each stream, not on their tim
 Result records
 --------------
 
-Each subband that runs produces one record of nine 64-bit beats, with ``rec_tlast`` on beat 8. Records leave in the order in which their subbands ran.
+Each subband that runs produces one record of nine 64-bit beats, with ``rec_tlast`` on beat 8. Records leave in the order in which their subbands ran. With the record queue empty and ``rec_tready`` high, the first beat of a subband's record is taken at edge ``15T + E n + 27``, counted from the subband's first read, with ``T``, ``E`` and edge 0 as in the Galena-IME specification, section "Schedule".
 
 .. list-table::
    :header-rows: 1
