@@ -75,7 +75,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=missing"
+      "+test=missing",
+      "+test=power_up"
     ]
   },
   "spec": "doc/spec.rst",

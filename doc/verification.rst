@@ -105,6 +105,10 @@ The bench reads the status word bit 0 first, right after a capture, and shifts 7
      - workload
      - Holds the core in reset with a request pending and resets the ring. No record may leave until a new configuration, whose shift starts in the first ring cycle after the reset, is updated. Then resets the ring while an update is acknowledged and updates in the first cycle after it, which must clear ``enable`` and stop selection. After a new configuration it updates and resets the ring alone while resources run, with every ring input high during the reset, and captures the status in the first cycle after it, which must be 0.
      - Ring reset alone, R2, R12, R15
+   * - ``power_up``
+     - short
+     - Drops both reset pins together before the first clock edge and releases ``rst_n`` after one to four ``clk`` edges and ``ring_rst_n`` after three or four ``ring_clk`` edges, by the seed. Sends packets and residual records with no configuration, which must give no record in 5 us and a status word of 0. Then stops ``clk``, raises a request through the ring, resets both domains and starts ``clk`` again, with the same checks. Then, with ``test_mode`` at 1 (changed with both clocks stopped for 10 ns), raises a request and resets both domains one, two, three and four ``clk`` edges later, with ``rst_n`` low across one edge, and no record may follow. Ends with the case configured, which must come out exact.
+     - Power-up order of the resets, a request withdrawn by a ring reset, ``test_mode`` reset bypass
 
 Saturation counter
 ------------------
@@ -137,7 +141,7 @@ The ``saturate`` case holds 16 resources, so that it can be repeated. Its first 
 
 The first step is the preload step. Diagonal values only grow, so they are clamped at the middle or last step. These subbands run with one, two or three interferers. A clean subband follows a clamped one at once in each position, within a resource and across a resource boundary, so a flag that is not restarted at the first vector shows as an extra count. The rest of the case is 18 subbands with every value at a rail, which clamp from the first step, a subband skipped for a missing record between a clamped and a clean subband, and an older record with values at the rails that must be discarded without a count. One pass clamps 37 of its 49 subbands.
 
-The testbench does not see when a late subband starts, when a packet buffer is freed or any latency inside the engine, and it leaves ``scan_en`` and ``scan_in`` at 0 and raises ``test_mode`` only at the end of ``errors``.
+The testbench does not see when a late subband starts, when a packet buffer is freed or any latency inside the engine, and it leaves ``scan_en`` and ``scan_in`` at 0 and raises ``test_mode`` only at the end of ``errors`` and in ``power_up``.
 
 Mutants and inserted faults
 ---------------------------
@@ -216,8 +220,19 @@ The table gives the verdicts of that command (``signoff`` 1.6d) on the version 1
    * - ``flag_reset_lost``
      - A lane's flag keeps its value in reset.
      - none, no entry in the configuration
+   * - ``request_clear_lost``
+     - The ring's request flop loses its clear from ``ring_rst_n`` and clears only on the ring's internal reset.
+     - ``power_up``
+   * - ``request_seen_lost``
+     - The core copies on the first edge at which it sees the synchronized request.
+     - ``power_up``
 
 No run can catch ``flag_reset_lost``, and no port-level test can. The flags never reach a port. They reach ``acc_saturated`` only at a subband's last write-back copy, and every flag has by then been restarted at its entry's first update in that subband. A core reset drops the subband in flight, so a flag left set by the reset is overwritten before it is read, under any sequence of inputs. The saturate run reads the status word in reset, which checks the reset of ``acc_saturated`` given in the core reset table of the Galena-IME interface (section "Resets"), but it cannot show the flags. A bench that read them would need a path into the RTL, and the netlists that the gate-level runs of the same bench simulate do not have that path. The fault therefore stays a listed miss. Its patch is kept, and it has no ``[[fault]]`` entry, because the faults check fails on a fault that no run catches. A run of the check on that patch alone (``signoff`` 1.6d, from a copy of the configuration with that one entry) failed with "no item of bench went from pass to fail".
+
+Power-up simulation
+-------------------
+
+The bench's runs all start from zeros in RTL simulation, so ``make power-up-sim`` repeats ``test=power_up`` from random power-up states. It builds the bench with Verilator's random initial values and runs it from 24 seeds with ``test_mode`` at 0 and at 1, at four lanes and at five (from a copy of ``galena_ime.sv`` with the other default), three runs at a time. It fails if any run fails, times out or ends in a line it cannot read, and if fewer than half the starts show distinct ``rec_tdata`` values before the first edge, which would mean that the flops did not start at random values. ``make power-up-sim-fault`` runs it at four lanes on a copy of the RTL with the request clear and the core's second sighting both taken out, and passes only if the check fails.
 
 Gate-level checks
 -----------------

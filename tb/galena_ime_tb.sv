@@ -20,6 +20,7 @@ module galena_ime_tb;
   string case_name = "";
   int unsigned seed = 1;
   bit failed = 1'b0;
+  int bypass_resets = 0;
 
   // Clocks
   real period_ns = 0.941;
@@ -27,12 +28,15 @@ module galena_ime_tb;
   real clk_low_ns = 0.471;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
+  bit clk_hold = 1'b0;
+  bit ring_clk_hold = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     forever begin
+      wait (!clk_hold);
       #(clk_low_ns) clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
     end
@@ -42,6 +46,7 @@ module galena_ime_tb;
   initial begin
     #3.217;
     forever begin
+      wait (!ring_clk_hold);
       ring_clk = 1'b1;
       #5.0 ring_clk = 1'b0;
       #5.0;
@@ -184,6 +189,8 @@ module galena_ime_tb;
   logic rst_n_q = 1'b1;
   int since_fall = 0;
   int since_rise = 1000;
+  int edges_after_fall = 0;
+  real last_clk_rise = 0.0;
   bit judged = 1'b0;
   logic ce_tvalid_q = 1'b0;
   logic ce_tready_q = 1'b0;
@@ -514,6 +521,9 @@ module galena_ime_tb;
     rst_n_q <= rst_n;
     if (!rst_n) since_fall <= rst_n_q ? 1 : (since_fall < 1000 ? since_fall + 1 : since_fall);
     else since_rise <= !rst_n_q ? 1 : (since_rise < 1000 ? since_rise + 1 : since_rise);
+    if (!rst_n && rst_n_q) edges_after_fall <= 1;
+    else if (edges_after_fall > 0 && edges_after_fall < 1000) edges_after_fall <= edges_after_fall + 1;
+    last_clk_rise <= $realtime;
     ce_tvalid_q <= ce_tvalid;
     ce_tready_q <= ce_tready;
     cim_tvalid_q <= cim_tvalid;
@@ -568,8 +578,12 @@ module galena_ime_tb;
     bit cim_transfer;
     bit rec_transfer;
 
-    if (!rst_n_q && since_fall >= 3) judged = 1'b1;
-    window = judged && ((!rst_n_q && since_fall >= 3) || (rst_n_q && since_rise <= 4));
+    // Judge from the third edge after a fall, however short the pulse
+    // A pulse of one or two clk edges has already ended when the internal
+    // reset asserts. With test_mode at 1 the reset ends with the pin, so only
+    // the low part of the pulse is judged.
+    if (edges_after_fall >= 3) judged = 1'b1;
+    window = judged && edges_after_fall >= 3 && (!rst_n_q || (since_rise <= 4 && !test_mode));
 
     // Check the core reset window
     if (window && (ce_tready_q || cim_tready_q || rec_tvalid_q))
@@ -1305,6 +1319,186 @@ module galena_ime_tb;
     check_status(0);
   endtask
 
+  // Release both resets after a set number of low edges
+  // The two pins are released on their own clocks, each at the falling edge
+  // after its last low rising edge.
+  task automatic release_resets(int core_edges, int ring_edges);
+    fork
+      begin
+        repeat (ring_edges) @(posedge ring_clk);
+        @(negedge ring_clk);
+        #0.1 ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (core_edges) @(posedge clk);
+        @(negedge clk);
+        #0.1 rst_n = 1'b1;
+      end
+    join
+    note($sformatf("rst_n released after clk edge %0d, ring_rst_n after ring_clk edge %0d", core_edges, ring_edges));
+
+    // Let both synchronizers settle before test_mode falls
+    repeat (6) @(negedge ring_clk);
+    test_mode = 1'b0;
+    note("both internal resets ended");
+  endtask
+
+  // Send the case's packets with no configuration in place
+  // enable is 0 after the core reset, so every packet must wait in its buffer
+  // and no record may leave however long the wait.
+  task automatic send_unconfigured(string when);
+    longint start;
+    ce_limit = ce_count;
+    cim_limit = cim_count;
+    start = cycle;
+    while (!failed && (ce_index < ce_count || cim_index < cim_count)) begin
+      @(negedge clk);
+      if (cycle - start > 4000)
+        fail($sformatf("packets not taken %s: ce beat %0d of %0d, cim beat %0d of %0d", when, ce_index, ce_count, cim_index, cim_count));
+    end
+    note($sformatf("%0d channel-estimate and %0d residual beats taken %s, waiting 5 us for any record", ce_count, cim_count, when));
+    #5000.0;
+    note($sformatf("no record left %s", when));
+    check_status_word('0);
+  endtask
+
+  // Change test_mode with both clocks stopped
+  // The flow bounds test_mode by one 10 ns shift period, which a running clk
+  // cannot give, so both clocks stand still for 10 ns after the change.
+  task automatic set_test_mode(bit value);
+    clk_hold = 1'b1;
+    ring_clk_hold = 1'b1;
+    #20.0;
+    test_mode = value;
+    #10.0;
+    clk_hold = 1'b0;
+    ring_clk_hold = 1'b0;
+    note($sformatf("test_mode set to %0d with both clocks stopped", value));
+  endtask
+
+  // Withdraw a request a set number of clk edges after it is raised
+  // The update edge is kept 0.15 ns or more from every clk edge, so the count
+  // of clk edges after it is exact. rst_n stays low across one clk edge and
+  // ring_rst_n across three ring_clk edges.
+  task automatic withdraw_request(int edges);
+    real offset;
+
+    // Pick an update edge clear of the clk edges
+    do begin
+      @(negedge ring_clk);
+      offset = $realtime + 5.0 - last_clk_rise;
+      offset -= period_ns * $floor(offset / period_ns);
+    end while (offset < 0.15 || offset > period_ns - 0.15);
+
+    // Raise the request and reset both domains after the chosen clk edge
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    repeat (edges) @(posedge clk);
+    #0.1;
+    ring_update = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    restart_streams();
+    ce_limit = 0;
+    cim_limit = 0;
+
+    // Release rst_n after one clk edge and send the packets again
+    fork
+      begin
+        @(posedge clk);
+        @(negedge clk);
+        #0.1 rst_n = 1'b1;
+        ce_limit = ce_count;
+        cim_limit = cim_count;
+      end
+      begin
+        repeat (3) @(posedge ring_clk);
+        @(negedge ring_clk);
+        #0.1 ring_rst_n = 1'b1;
+      end
+    join
+    note($sformatf("request withdrawn by both resets after clk edge %0d, rst_n low across one clk edge", edges));
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  task automatic run_power_up();
+    int core_edges;
+    int ring_edges;
+
+    // Pick the reset lengths from the seed
+    core_edges = 1 + (seed + 3) % 4;
+    ring_edges = 3 + ((seed + 3) / 4) % 2;
+    ce_limit = 0;
+    cim_limit = 0;
+    rec_ready_mode = 0;
+    forbid_records = 1'b1;
+    test_mode = (bypass_resets != 0);
+    #0.1;
+    note($sformatf("power-up outputs: rec_tdata %016h, rec_tvalid %0d, ce_tready %0d, cim_tready %0d, ring_out %0d, test_mode %0d",
+                   rec_tdata, rec_tvalid, ce_tready, cim_tready, ring_out, test_mode));
+
+    // Assert both resets before the first edge of either clock
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    note("both resets asserted at power-up");
+    release_resets(core_edges, ring_edges);
+    send_unconfigured("after power-up");
+
+    // Raise a request that the core cannot see
+    // With clk held low the request cannot cross, so it is still pending when
+    // both resets fall. The ring reset withdraws it, so nothing may run.
+    clk_hold = 1'b1;
+    #5.0;
+    note("clk stopped");
+    ring_shift_config(0, 1'b1);
+    ring_update_pulse();
+    note("configuration 0 updated with clk stopped, request pending");
+
+    // Reset both domains just after a ring_clk edge and start clk
+    // This gives the ring reset the longest time to act, so a core that copies
+    // a request as soon as its own reset ends sees the request still raised.
+    @(posedge ring_clk);
+    #0.1;
+    test_mode = (bypass_resets != 0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    restart_streams();
+    ce_limit = 0;
+    cim_limit = 0;
+    clk_hold = 1'b0;
+    note("both resets asserted and clk started");
+    release_resets(core_edges, ring_edges);
+    send_unconfigured("after the stopped-clock reset");
+
+    // Withdraw requests that the core has started to synchronize
+    // With test_mode at 1 the core reset follows rst_n, so a short pulse can
+    // end while the second synchronizer stage still holds the request. A copy
+    // made before the pulse is cleared by it, so only a copy after the release
+    // can make records. Each trial's packets wait while the next shift runs.
+    set_test_mode(1'b1);
+    for (int edges = 1; edges <= 4; edges++) begin
+      note($sformatf("shifting configuration 0 into the ring for a request withdrawn after clk edge %0d", edges));
+      ring_shift_config(0, 1'b1);
+      if (ce_index < ce_count || cim_index < cim_count)
+        fail($sformatf("packets not taken after the withdrawn request: ce beat %0d of %0d, cim beat %0d of %0d", ce_index, ce_count, cim_index, cim_count));
+      withdraw_request(edges);
+    end
+    send_unconfigured("after the withdrawn requests");
+    set_test_mode(1'b0);
+
+    // Configure and run the case
+    note("shifting configuration 0 into the ring, no record allowed meanwhile");
+    ring_shift_config(0, 1'b1);
+    @(negedge ring_clk);
+    forbid_records = 1'b0;
+    ring_tick(1'b0, 1'b1, 1'b0, 1'b0);
+    ring_idle();
+    note("configuration 0 updated");
+    wait_done();
+    check_status(0);
+  endtask
+
   // Watchdog
   task automatic watchdog(real limit_ns);
     #(limit_ns);
@@ -1321,10 +1515,12 @@ module galena_ime_tb;
         "missing": case_name = "basic";
         "core_reset": case_name = "short";
         "ring_reset": case_name = "workload";
+        "power_up": case_name = "short";
         default: case_name = test_name;
       endcase
     end
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test_mode=%d", bypass_resets));
     random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (random_state == 0) random_state = 32'h1;
     note($sformatf("test %s, case %s, seed %0d, clk period %0.3f ns", test_name, case_name, seed, period_ns));
@@ -1333,6 +1529,7 @@ module galena_ime_tb;
     limit_ns = 40000.0 + 3.0 * 12500.0 + 4.0 * (ce_count + cim_count + 2 * record_lines[0]) + 8.0 * real'(meta[5]);
     if (test_name == "late") limit_ns += 4000.0 * real'(cim_packet_count);
     if (test_name == "core_reset") limit_ns += 4.0 * (ce_count + cim_count + record_lines[0]);
+    if (test_name == "power_up") limit_ns += 80000.0;
     if (test_name == "saturate") limit_ns += case_passes * (4.0 * (ce_count + cim_count + 2 * record_lines[0]) + 8.0 * real'(meta[5]));
     fork
       watchdog(limit_ns);
@@ -1353,6 +1550,7 @@ module galena_ime_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "power_up": run_power_up();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
