@@ -130,22 +130,13 @@ check-floorplan-fault:
 
 # Continuous integration
 
-# The base is built to global placement and patched there, with the new RTL synthesized beside it
-# The two run as shell jobs, since make's -j would reach the flow's own goals, which must run in order.
 .PHONY: flow-ci
-flow-ci:
-	@mkdir -p build
-	@status=0; \
-	$(MAKE) --no-print-directory synth > build/ci-synth.log 2>&1 & synth_pid=$$!; \
-	$(MAKE) --no-print-directory base-place || status=1; \
-	if ! wait $$synth_pid; then echo "flow-ci: synthesis of the new RTL failed"; tail -20 build/ci-synth.log; status=1; fi; \
-	exit $$status
-	$(MAKE) --no-print-directory eco-place
+flow-ci: global-place
 	$(MAKE) --no-print-directory check-flow PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 include checks.mk
-include views.mk clock.mk scan.mk picture.mk eco.mk
+include views.mk clock.mk scan.mk picture.mk power_up.mk
 
 # Verification and sign-off
 
@@ -191,27 +182,8 @@ ROUTED_CHECKS := views-check views-check-fault scan-sim reset-sim slvt-share che
 
 .PHONY: signoff signoff-run routed-checks check-routed check-routed-fault
 
-# A second round repairs on the extracted wires of the first
-# The first round's repair sees the new nets only through wire-load models, so its slews and the hold of the moved
-# ring flops are met only once their wires are extracted.
-REPAIR_COMMAND = cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_repair_base.odb && \
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/5_repair_base.sdc && \
-	cp $(FLOW_RESULTS)/5_eco_after.spef $(FLOW_RESULTS)/5_repair_before.spef && \
-	$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" $(ECO_SETTINGS) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_repair && \
-	$(OPENROAD) -python -no_init -no_splash scripts/eco_wires.py $(BASE_DB) $(FLOW_RESULTS)/6_1_fill.odb \
-	  --list $(ECO_WORK)/route/rerouted_repair.txt && \
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc && \
-	$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_report do-gds
-
-STAGES_AFTER_eco := eco-repair
-
-.PHONY: eco-repair
-eco-repair: eco
-	$(call run_stage,eco-repair,eco,flow/eco_repair.tcl scripts/eco_wires.py,$(FLOW_RESULTS)/6_final.gds,$(REPAIR_COMMAND))
-
-# Build the base, apply the ECO and its repair round, write the views, then run the sign-off and the routed-design checks
-signoff: eco-repair
+# Build the block from the RTL, write the views, then run the sign-off and the routed-design checks
+signoff: finish
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -262,7 +234,7 @@ CI_JOBS := 6
 ci:
 	@mkdir -p build
 	@echo "ci: function checks start in the background, log in build/ci-test.log"
-	@$(MAKE) --no-print-directory test > build/ci-test.log 2>&1 & test_pid=$$!; \
+	@$(MAKE) --no-print-directory test power-up-sim power-up-sim-fault > build/ci-test.log 2>&1 & test_pid=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory flow-ci || status=1; \
 	if [ $$status -eq 0 ]; then \

@@ -73,7 +73,7 @@ output_ns = [0.0, 5.0]
 # Crossings between ring_clk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.config_request", "u_ring.status_request", "u_config.config_acknowledge", "u_config.status_acknowledge"]
+from = ["u_ring.u_config_request.data_out", "u_ring.status_request", "u_config.config_acknowledge", "u_config.status_acknowledge"]
 reason = "request and acknowledge levels of the two handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
@@ -116,16 +116,6 @@ reason = "asynchronous ring reset into its two-flop synchronizer"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the DLLx1 lockup latch where a scan chain passes from ring_clk flops to clk flops"
-
-# Version 1.1 is an ECO on the routed layout of version 1.0, rebuilt from its release commit
-[frozen]
-start = "build/base/src/build/flow/results/asap7/galena_ime/base/6_final.odb"
-keep = ["placement", "pins", "pin_order", "outline"]
-# The old data cones of ring bits 71:64, removed by the patch
-# The eight ring flops of bits 71:64, renamed shift_low by the new RTL and kept in place
-except = ["u_ring._7688_", "u_ring._7689_", "u_ring._7690_", "u_ring._7691_", "u_ring._7692_", "u_ring._7693_", "u_ring._7694_", "u_ring._7695_",
-  "u_ring.shift_high[64]$_SDFF_PP0_", "u_ring.shift_high[65]$_SDFF_PP0_", "u_ring.shift_high[66]$_SDFF_PP0_", "u_ring.shift_high[67]$_SDFF_PP0_", "u_ring.shift_high[68]$_SDFF_PP0_", "u_ring.shift_high[69]$_SDFF_PP0_", "u_ring.shift_high[70]$_SDFF_PP0_", "u_ring.shift_high[71]$_SDFF_PP0_"]
-reason = "the patch removes the old data cones of ring bits 71:64 and renames their eight flops from shift_high to shift_low, which keep their places"
 
 # Faults in the saturation counter of version 1.1
 # tests/faults/flag_reset_lost.patch has no entry, because a flag left set by a
@@ -208,4 +198,13 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/shift_skips_64.patch"
+fails = "bench"
+
+# Faults in the request clear of the power-up reset
+[[fault]]
+patch = "tests/faults/request_clear_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/request_seen_lost.patch"
 fails = "bench"
