@@ -3,8 +3,8 @@
 PICTURE_WORK := build/picture
 PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
 PICTURE_RUN ?=
-# Cells absent from this database and without a patch name are drawn as the ECO's repair buffers and gate copies; empty draws none
-PICTURE_BASE_DB ?= $(BASE_DB)
+# Cells absent from a base database and without a patch name are drawn in black, as for an ECO; empty draws none
+PICTURE_BASE_DB ?=
 PICTURE_IMAGES ?= doc/images
 UNIT_DB ?= $(FLOW_RESULTS)/3_place.odb
 UNIT_FAULT_DB := $(PICTURE_WORK)/unit_fault.odb

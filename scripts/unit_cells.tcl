@@ -53,7 +53,10 @@ set eco_kinds {
   }
 }
 
+# Mark the ECO's cells only in a layout with a base
+# A layout built from the RTL has the same registers under the same names.
 proc eco_kind_of {inst} {
+  if {![info exists ::env(UNIT_BASE_NAMES)]} { return "" }
   set name [string map {\\ {}} [$inst getName]]
   foreach {kind patterns} $::eco_kinds {
     foreach pattern $patterns {
@@ -186,7 +189,7 @@ lappend lines [format "%-26s %8d %12.1f" "Fill, not in the total" $fill_count [e
 lappend lines ""
 set eco_total [tcl::mathop::+ 0 {*}[dict values $eco_cells]]
 if {$eco_total == 0} {
-  lappend lines "ECO: no patch cells and no registers of version 1.1"
+  lappend lines [expr {[info exists ::env(UNIT_BASE_NAMES)] ? "ECO: no patch cells and no registers of version 1.1" : "ECO: none marked, no base given"}]
 } else {
   lappend lines [format "%-26s %8s %10s %12s" "ECO, by unit" Patch Registers "Area (um2)"]
   set eco_sums {0 0 0.0}
