@@ -77,6 +77,24 @@ proc eco_legalize {cells_before} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
+# Upsize the clock drivers that flow/eco_clock_slew.tcl lists for the clock-pin slew at the typical corner
+set resize_file $::env(RESULTS_DIR)/5_clock_resize.txt
+if {![file exists $resize_file]} { error "Repair: no clock driver list at $resize_file" }
+set resize_stream [open $resize_file]
+set resized_clock 0
+foreach line [split [read $resize_stream] "\n"] {
+  if {[string trim $line] eq ""} continue
+  lassign $line inst_name master_name
+  set inst [get_cells $inst_name]
+  set cells [get_lib_cells */$master_name]
+  if {$inst eq "" || [llength $cells] == 0} { error "Repair: cannot size $inst_name to $master_name" }
+  replace_cell $inst [lindex $cells 0]
+  puts "Repair: clock driver $inst_name to $master_name"
+  incr resized_clock
+}
+close $resize_stream
+puts "Repair: $resized_clock clock drivers upsized"
+
 # Repair design rules, setup and hold at both corners
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
@@ -116,7 +134,18 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr touched
 }
-puts "Repair nets: $touched to route again"
+# Nets that the sign-off's design rule check of the routed base marked, routed again too
+set rerouted 0
+foreach name $::env(ECO_REROUTE_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "Repair: no net $name to route again" }
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] ne [dict get $nets_after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+  incr rerouted
+}
+puts "Repair nets: $touched to route again, $rerouted of them for the design rule check"
 global_route -end_incremental
 
 # Route the changed nets, then repair antennas on them
