@@ -141,12 +141,12 @@ The plan was reviewed against the statement of work before design work began, an
      - The post-route round of the version 1.0 attempts, run on a database routed in another session, rerouted every net (about 858,000 violations in the first pass) or left the SRAM inputs at -11.6 ps of hold.
      - high
      - The round follows the incremental sequence (fillers removed, incremental global routing opened, edits, detailed placement with every unchanged cell locked, wires destroyed only on nets whose pins changed, incremental routing closed, detailed routing, fillers). It extracts the base in a session of its own, because extraction before a detailed route in one session made the router read the untouched wires as violating.
-     - The ECO stage's dry run on the base with an empty edit list (run record "Functional ECO for version 1.1"), with the ``[frozen]`` figures and the slack before and after
+     - The ECO stage's dry run on the base with an empty edit list (run record "Functional ECO for version 1.1"), with the ``[frozen]`` figures and the slack before and after. Version 1.2 is built from the RTL and has no post-route round, so the dry run is not part of its build. It runs with the ECO at commit 21933d7.
    * - E3
      - The synthesized base has plain flops, one gate per group and no chains, so a patch written for the routed database would not apply to it, and CI would prove a netlist that is not shipped.
      - medium
      - The patch names only registers, clock gate instances and named nets, and finds the rest by structure and by simulation, each simulated match proved by the solver. CI applies it to the base's stitched netlist after global placement and proves that against the new RTL's netlist in place of the unpatched proof.
-     - CI's equivalence check of the patched stitched netlist (``make logic-early``) and the CI time in the README
+     - CI's equivalence check of the patched stitched netlist (``make logic-early``) and the CI time in the README. Version 1.2 has no patch, and its CI proves the stitched netlist of its own global placement against the RTL. The proof of the patched netlist runs at commit 21933d7.
    * - E4
      - A new ``ring_clk`` flop stitched into its nearest chain, a ``clk`` chain, would make a hop between the clocks with no lockup latch. Hold between the clocks is cut in both modes and a zero-delay shift passes, while shift can fail on silicon by the difference in insertion delay.
      - high
@@ -156,4 +156,4 @@ The plan was reviewed against the statement of work before design work began, an
      - A spare flop with every input tied, clock included, is an unclocked register at sign-off, and if stitched it never shifts, so its chain fails the shift simulation.
      - medium
      - Each spare flop takes its clock from the nearest free-running ``clk`` leaf and ``scan_en`` on its scan enable, has its D tied, joins a ``clk`` chain and counts in the balance. It is not dont_touch, while the spare gates are. On gated leaves (run M) four spare flops stayed undecided in the equivalence check.
-     - The sign-off's constrained, clocks and equivalence checks (run N), and ``make scan-sim`` on the final netlist
+     - The sign-off's constrained, clocks and equivalence checks (run N), and ``make scan-sim`` on the final netlist. Version 1.2 has no spare cells, so these checks see no spare flop in its build. They cover the spare flops at commit 21933d7.

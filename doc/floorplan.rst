@@ -8,7 +8,7 @@ Die size
 
 The outline was fixed at RTL freeze at 246.24 x 164.16 um (40,422.8 um²), with a core margin of 2.16 um on every side (eight rows, and 45 M4 tracks), so the core is 241.92 x 159.84 um (38,668.5 um²). The width is 4,560 sites of 0.054 um and the height 608 rows of 0.27 um. ``flow/floorplan.mk`` sets the outline (``DIE_WIDTH``, ``DIE_HEIGHT``), and the flow no longer derives it from the netlist.
 
-The outline came from the scan netlist at freeze: the core holds the cells and the SRAMs at 52% utilization when every ``DFFHQNx`` flip-flop is counted at the area of its ``SDFHx`` twin (0.3645 um² in place of 0.2916 um² at drive 1). The floorplan step reports that figure at every run. In run I it is 51.97% (12,066 flip-flops, 12,373 um² of cells and 7,725 um² of SRAM). The step counts the plain flip-flops of the netlist before the scan swap, the plain flops inside the reset synchronizers among them, so its count is above the 12,060 scan flops of the chains. The first estimate of about 7,000 um² of cells would have given a die of 211.41 x 140.94 um, and the core is about 37% larger in area because the cells are (see the specification, section "Sizing").
+The outline came from the scan netlist at freeze: the core holds the cells and the SRAMs at 52% utilization when every ``DFFHQNx`` flip-flop is counted at the area of its ``SDFHx`` twin (0.3645 um² in place of 0.2916 um² at drive 1). The floorplan step reports that figure at every run. In run P it is 52.03% (12,100 flip-flops, 12,396.1 um² of cells and 7,724.6 um² of SRAM). The step counts the plain flip-flops of the netlist before the scan swap, the plain flops inside the reset synchronizers among them, so its count is above the 12,094 scan flops of the chains. The first estimate of about 7,000 um² of cells would have given a die of 211.41 x 140.94 um, and the core is about 37% larger in area because the cells are (see the specification, section "Sizing").
 
 Zones
 -----
@@ -35,7 +35,7 @@ Zones
      - 20.00
      - Result records and port registers
 
-The input zone is a 2 um halo, three 16.72 um SRAMs, the 12 um channel and a second halo. The output zone is two SRAMs, the channel and two halos. The lanes take what remains of the fixed core, 92.30 um from 82.33 to 174.63 um (the floorplan step's report in run I). The flow stops if the lanes zone comes out under 40 um.
+The input zone is a 2 um halo, three 16.72 um SRAMs, the 12 um channel and a second halo. The output zone is two SRAMs, the channel and two halos. The lanes take what remains of the fixed core, 92.30 um from 82.33 to 174.63 um (the floorplan step's report in run P). The flow stops if the lanes zone comes out under 40 um.
 
 .. list-table::
    :header-rows: 1
@@ -83,20 +83,18 @@ Layout
 
 .. image:: images/layout.png
    :width: 100%
-   :alt: Routed galena_ime of run O, cells coloured by unit, ECO cells in magenta and black, spare cells in white
+   :alt: Routed galena_ime of run P, cells coloured by unit, SRAMs framed, pins by edge
 
-The picture shows the routed database of run O, version 1.1 (``make picture`` on the ECO's ``6_final.odb``, fill left out), which repeats run N. Its placement is that of run L, and so of run I, apart from the cells that the ECO adds. Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The data flows from west to east as the zones intend. The channel-estimate ingest lies against the west edge beside the ``ce_*`` pins, and the precoder, the largest unit on the input side, fills the space around the three input SRAMs and east of ``u_res_ram``. The four lanes take the middle of the core between ``u_res_ram`` and ``u_cov_ram0``, with the preload registers and the write-back below them on the side of the covariance banks, and the signal averager north of them. Lanes 2 and 3 are each split in two, a part north and a part south of lanes 0 and 1. The SINR front end surrounds ``u_cov_ram0`` and ``u_cov_ram1``, the record queue runs along the north edge on both sides of ``u_sig_ram``, and the egress sits at the east edge beside the ``rec_*`` pins. The register ring, the configuration registers and the sequencer share the north-west corner. The CSI-IM ingest lies in the band above the input SRAMs, near ``u_res_ram``, which it writes, and not in the ingest zone at the west edge. The faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
+The picture shows the routed database of run P, version 1.2 (``make picture`` on its ``6_final.odb``, fill left out). Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The SRAMs are framed, the pins are drawn outside the die in the colour of their edge, and the faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
 
-Three kinds of mark lie over the units. The cells that the ECO of version 1.1 adds are magenta. They are the 668 cells that carry the patch's names, the registers that version 1.1 adds among them, and most of them lie in the lanes zone, because 582 of them rebuild the top carries of the lanes' adders (run record "Functional ECO for version 1.1"). The rest lie beside the configuration registers and the ring, which they extend. The cells that are absent from the rebuilt base and carry no patch name are black: the 214 buffers of the two post-route rounds, mostly hold buffers, the patch's three new copies of existing clock gates, which keep the gates' names, and the eight ring flops of bits 71:64 under their new names. The spare cells are white, one group at each island of the grid described below. A mark is drawn larger than its cell so that it shows in the small picture as well, so it gives a place rather than an area. The legend gives the number of cells under each mark.
+The data flows from west to east as the zones intend. The channel-estimate ingest lies against the west edge beside the ``ce_*`` pins, and grey hold buffers of the stream inputs line that edge. The CSI-IM ingest is split in two. One part lies at the west edge just north of the channel-estimate ingest, and the other at the north edge just west of the clock and ring pins, far from the ``cim_*`` pins. The precoder, the largest unit on the input side, fills the channels between the three input SRAMs, the band above them and the space east of ``u_res_ram`` down to the south edge.
+
+The four lanes take the middle of the core between ``u_res_ram`` and ``u_cov_ram0``. Lane 0 and lane 1 lie side by side in the middle of the zone, lane 2 north of lane 0, and lane 3 west of lane 2, reaching over the precoder band. In the south part of the zone, below lanes 0 and 1, cells of all four lanes are mixed with the preload registers and the write-back. The signal averager sits north of lane 1, beside lane 2. The SINR front end surrounds ``u_cov_ram0`` and ``u_cov_ram1`` and fills the band above them and the east side down to the south edge. The record queue runs along the north edge on both sides of ``u_sig_ram``, and the egress is a band at the east edge just above ``u_cov_ram1``, beside the ``rec_*`` pins. The register ring, the configuration registers and the sequencer share the north-west corner.
 
 Spare-cell islands
 ------------------
 
-Version 1.1 places 45 islands of spare cells over the core for later metal-only changes (``flow/eco_spares.tcl``, in the ECO round of run N, in the same places as in run M). The step aims at 0.5% of the cell count after the patch, which is 43 islands of 11 cells, and lays them on a grid with the aspect ratio of the core. That gives 5 rows and 9 columns, so the core is cut into 45 boxes of 26.88 x 31.97 um with an island at the centre of each. The cells of an island, how they are tied and the position of every island are given in the Galena-IME integration, section "Spare cells".
-
-Each cell goes into the free site nearest its grid point, the flop and the tie cell first. A site is free when no placed cell, SRAM halo or placement blockage covers it, so no cell of the base moves, and the spare cells stay locked while the ECO legalizes its repair. Where a grid point falls on an SRAM, its island takes the free sites beside the SRAM. The two grid points on ``u_res_ram`` move islands 2 and 11 about 14 um east, just beyond its halo, and a third, near its north end, moves island 20 north of the halo. Every spare cell of run N lies within 14.18 um of its grid point, in x plus y.
-
-The grid reaches every unit. The ECO log gives, for each unit, the distance from its farthest flop to the centre of the nearest island, in x plus y. In run N the largest is 29.3 um (``u_engine/u_precoder``), and the figures of the other units lie between 10.5 and 29.2 um.
+Version 1.2 has no spare cells, because it is built from the RTL by the flow, which places none. Version 1.1 had 45 islands of 11 cells, placed by its ECO round (``flow/eco_spares.tcl``) in free sites of version 1.0's routed layout. The ECO's scripts stay in the tree outside the build and run at commit 21933d7, the release of version 1.1.
 
 Pins
 ----
@@ -200,12 +198,12 @@ The static drop limit is 3% of the supply on each rail, which is 21 mV at the ty
      -
      - 4.77
 
-The drop inside the block is therefore about 0.7% of the supply (run I measured 0.81% on VDD), and the rest of the 3% is left to the level above, whose drop adds to it. Inside each SRAM the current reaches the M5 straps through its 110 M4 supply strips, about 27 uA per V4 cut, which adds 0.3 mV. The pitches of M8 and M9 cost no signal tracks. The M5 straps take 6 of every 120 M5 tracks, and this is what keeps their pitch at 5.76 um rather than finer.
+The drop inside the block is therefore about 0.7% of the supply (run P measured 0.96% on VDD), and the rest of the 3% is left to the level above, whose drop adds to it. Inside each SRAM the current reaches the M5 straps through its 110 M4 supply strips, about 27 uA per V4 cut, which adds 0.3 mV. The pitches of M8 and M9 cost no signal tracks. The M5 straps take 6 of every 120 M5 tracks, and this is what keeps their pitch at 5.76 um rather than finer.
 
 Scan chains
 -----------
 
-Every flop outside the two reset synchronizers is a scan flop. After floorplan, ``flow/scan_swap.tcl`` replaces each plain flop by its SDFH twin in place, with the scan input on the flop's data net until the chains exist. After global placement, ``flow/scan_stitch.tcl`` stitches 24 chains by location, with a BUFx2 on every scan port. It sorts the ring_clk flops and then the clk flops along bands that run east and west in turn, and cuts that order into 24 chains whose lengths differ by one flop at most.
+Every flop outside the two reset synchronizers and the ring's configuration request flop is a scan flop, because those flops have an asynchronous reset or clear that no ASAP7 scan flop offers. After floorplan, ``flow/scan_swap.tcl`` replaces each plain flop by its SDFH twin in place, with the scan input on the flop's data net until the chains exist. After global placement, ``flow/scan_stitch.tcl`` stitches 24 chains by location, with a BUFx2 on every scan port. It sorts the ring_clk flops and then the clk flops along bands that run east and west in turn, and cuts that order into 24 chains whose lengths differ by one flop at most.
 
 Once the clock tree is built, ``flow/scan_reorder.tcl`` restitches the chains leaf by leaf. Flops on one leaf net of the tree have almost no skew between them, so a chain takes the flops of one leaf in a row and passes to another branch only once per leaf. Chains stitched by location alone changed branch at nearly every hop and needed about 8,000 hold buffers, against about 3,200 after the restitch (run record "Clock tree balance and scan order"). The leaves are ordered by their centres in the same bands, the ring_clk leaves first, so that one chain alone passes from ring_clk to clk. A DLLx1 lockup latch is placed there on the ring_clk flop's clock, which holds the data for half a cycle. No chain ends on a synchronizer's first stage, because that stage must drive nothing but the second.
 
@@ -214,11 +212,11 @@ The SDFH flops have only an inverting output, so each stage inverts the shifted 
 Scan chain plan
 ---------------
 
-The specification asks for full scan in 24 chains whose lengths lie within 5% of each other, and the RTL declares ``scan_in[23:0]`` and ``scan_out[23:0]``, so the netlist and the abstract carry the scan ports from the first synthesis on. The 12,060 scan flops of the frozen netlist (runs H and I) are cut into 12 chains of 503 and 12 of 502, which differ by one flop, or 0.2%.
+The specification asks for full scan in 24 chains whose lengths lie within 5% of each other, and the RTL declares ``scan_in[23:0]`` and ``scan_out[23:0]``, so the netlist and the abstract carry the scan ports from the first synthesis on. The 12,094 scan flops of version 1.2 (run P) are cut into 22 chains of 504 and 2 of 503, which differ by one flop, or 0.2%.
 
-A pattern is loaded while the response of the pattern before it is unloaded, so each pattern costs as many shift cycles as the longest chain, 503, plus its capture cycle. At the shift clock of 100 MHz that is 5.03 us of shift, and 5.04 us a pattern with one capture cycle. A test of ``P`` patterns takes ``504 P + 503`` cycles, the last 503 to unload the final response. The lockup latch and the port buffers add no cycle.
+A pattern is loaded while the response of the pattern before it is unloaded, so each pattern costs as many shift cycles as the longest chain, 504, plus its capture cycle. At the shift clock of 100 MHz that is 5.04 us of shift, and 5.05 us a pattern with one capture cycle. A test of ``P`` patterns takes ``505 P + 504`` cycles, the last 504 to unload the final response. The lockup latch and the port buffers add no cycle.
 
-The order that ``flow/scan_reorder.tcl`` sets runs through the ring_clk leaves first and then through the clk leaves from the north edge southwards, and each chain is the next run of 502 or 503 flops in that order. With 849 leaf groups in run I (711 on ``clk``, 138 on ``ring_clk``), a chain takes about 35 groups in a row and changes clock branch about as often. A cut between two chains adds one change at most, so the number of hops that need hold buffers hardly depends on the chain count.
+The order that ``flow/scan_reorder.tcl`` sets runs through the ring_clk leaves first and then through the clk leaves from the north edge southwards, and each chain is the next run of 503 or 504 flops in that order. With 894 leaf groups in run P (756 on ``clk``, 138 on ``ring_clk``), a chain takes about 37 groups in a row and changes clock branch about as often. A cut between two chains adds one change at most, so the number of hops that need hold buffers hardly depends on the chain count.
 
 The chain count trades shift time against scan pins and wires. For a given number of flops and shift clock, the shift time falls in inverse proportion to the number of chains, while every added chain costs routing and net load (A Scan-Chain Based State Retention Methodology for IoT Processors Operating on Intermittent Energy, section IV.A, "Scan Chain Architecture"). That paper sets its count near the square root of the flop count (sections IV.A and V), a rule that weighs the energy of saving and restoring state against active power. Galena-IME uses its chains for test only, and the rule would give about 110 chains and 220 scan ports here, so it does not set the count.
 
@@ -233,37 +231,37 @@ The chain count trades shift time against scan pins and wires. For a given numbe
      - Scan data pins, one copy
      - Scan data pins, two copies
    * - 16
-     - 754
-     - 755
-     - 7.55 us
+     - 756
+     - 757
+     - 7.57 us
      - 1.50
      - 32
      - 64
    * - 24
-     - 503
      - 504
-     - 5.04 us
+     - 505
+     - 5.05 us
      - 1.00
      - 48
      - 96
    * - 32
-     - 377
      - 378
-     - 3.78 us
+     - 379
+     - 3.79 us
      - 0.75
      - 64
      - 128
 
-The block could carry either alternative. On the south edge 66 scan and test pins would still be 1.4 um apart under the lanes zone, against an M5 track pitch of 0.048 um. Each chain adds two nets between its port buffers on the south edge and its first and last flops, each at most about 330 um long, so eight more chains add at most about 5.3 mm of wire, under 1% of the 671 mm that global routing laid in run I. The cost lies at the modem level, which routes the scan data nets of both copies to its test access. Every flop shifts in every cycle whatever the count, so the shift power stays about the same, while the switching per pattern grows with the chain length.
+The block could carry either alternative. On the south edge 66 scan and test pins would still be 1.4 um apart under the lanes zone, against an M5 track pitch of 0.048 um. Each chain adds two nets between its port buffers on the south edge and its first and last flops, each at most about 330 um long, so eight more chains add at most about 5.3 mm of wire, under 1% of the 680 mm that global routing laid in run P. The cost lies at the modem level, which routes the scan data nets of both copies to its test access. Every flop shifts in every cycle whatever the count, so the shift power stays about the same, while the switching per pattern grows with the chain length.
 
 Clock tree
 ----------
 
 The clk pin is at the middle of the north edge. The tree builder starts there and builds its H-tree over the whole core, so the trunk passes the lanes zone on its way south and branches west and east. It estimates clock wires on M5 (``set_wire_rc -clock -layer M5``), whose resistance is a third of the platform's default estimate, and it builds only the trees of the two clock ports (``-clk_nets {clk ring_clk}``).
 
-The sinks of that tree are the clock gates and the few ungated registers, so gated and ungated registers share the trunk and every level above the leaves. Before the tree is built, ``flow/cts_gates.tcl`` splits the registers of each of the 248 clock gates by location, by halves along the longer side, until a group has at most 24 registers in a box of at most 40 um half-perimeter. The gate is cloned for each further group, with the same clock, enable and test enable, moved to the middle of its group and sized for its load (``ICGx2`` up to 6 registers, ``ICGx3`` up to 14, ``ICGx4`` above). In run I this gave 810 gates in 810 groups, and each gate drives its registers directly. No delay buffers are added to balance one branch against another (``-no_insertion_delay``).
+The sinks of that tree are the clock gates and the few ungated registers, so gated and ungated registers share the trunk and every level above the leaves. Before the tree is built, ``flow/cts_gates.tcl`` splits the registers of each of the 249 clock gates by location, by halves along the longer side, until a group has at most 24 registers in a box of at most 40 um half-perimeter. The gate is cloned for each further group, with the same clock, enable and test enable, moved to the middle of its group and sized for its load (``ICGx2`` up to 6 registers, ``ICGx3`` up to 14, ``ICGx4`` above). In run P this gave 848 gates in 848 groups, and each gate drives its registers directly. No delay buffers are added to balance one branch against another (``-no_insertion_delay``).
 
-A gate adds its own delay (about 35 to 45 ps at the slow corner) below the leaf, so the 228 ungated ``clk`` registers would be clocked that much early. ``flow/cts_balance.tcl`` gives each leaf net's ungated registers one BUFx4 of their own, which brought their mean from 307.6 to 343.9 ps against 350.3 ps for the gated registers in run I. It then delays the early port registers. For each leaf net it puts a BUFx4 between the net and the early port registers on it, in rounds, until no group can take another buffer without passing the latest port register. A buffer moves a group by about 25 ps, which is too coarse for the last few picoseconds, so the step then sizes the gates of the port registers one step a round, from ``ICGx1`` to ``ICGx5``. The gate of a group among the latest grows, the gate of a group among the earliest shrinks, and the rounds stop when the spread is within 16 ps on the placement estimate or no gate can change. On run I's placement this changed 20 gates and took the spread from 23.8 to 19.8 ps. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival at the registers, and setup and hold are repaired at both corners.
+A gate adds its own delay (about 35 to 45 ps at the slow corner) below the leaf, so the 229 ungated ``clk`` registers would be clocked that much early. ``flow/cts_balance.tcl`` gives each leaf net's ungated registers one BUFx4 of their own, which brought their mean from 306.2 to 342.1 ps against 350.3 ps for the gated registers in run P. It then delays the early port registers. For each leaf net it puts a BUFx4 between the net and the early port registers on it, in rounds, until no group can take another buffer without passing the latest port register. A buffer moves a group by about 25 ps, which is too coarse for the last few picoseconds, so the step then sizes the gates of the port registers one step a round, from ``ICGx1`` to ``ICGx5``. The gate of a group among the latest grows, the gate of a group among the earliest shrinks, and the rounds stop when the spread is within 16 ps on the placement estimate or no gate can change. On run P's placement this changed 28 gates and took the spread from 29.3 to 27.5 ps, after 15 port buffers. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival at the registers, and setup and hold are repaired at both corners.
 
 The SRAM clock pins are taken off the clk net before the tree is built (``flow/cts_pre.tcl``), because the tree builder would otherwise put them on a macro tree of their own, clocked earlier than the flops. After the tree, ``flow/cts_post.tcl`` gives each SRAM clock pin a BUFx4 beside the SRAM, driven from the nearest leaf net, so that the SRAM is clocked one cell after the leaf like the gated registers. The clock slew target of the tree and its repair is 75 ps at the slow corner (``CTS_CLOCK_SLEW``), set for the limit of 60 ps at the typical corner.
 

@@ -70,7 +70,7 @@ The modem routes its sample buses across the block on one third of the M7 tracks
    * - ``-bloat_factor 0``
      - every shape as it is in the database: cell shapes, wires, via landings and supply straps
 
-The views use ``-bloat_factor 0``, which also writes every cell's M1 shapes and the threshold implant layers (135 MB in run I). ``scripts/views_compact_lef.py`` then covers M1 to M6 with one obstruction each, 0.5 um inside the die edge so that the edge pins on M4 and M5 stay reachable, and leaves out the implant layers. It keeps the real shapes of V6, M7, V7, M8, V8 and M9 (``VIEWS_COVERED_LAYERS`` and ``VIEWS_REAL_LAYERS`` in ``views.mk``). Your router therefore sees the block's real M7: signal wires on the two owned tracks of every three, and the landings of the power via stacks, each one track wide on a track with ``k`` mod 3 equal to 0. The unmerged abstract stays beside it as ``galena_ime_shapes.lef``.
+The views use ``-bloat_factor 0``, which also writes every cell's M1 shapes and the threshold implant layers (137 MB in run P). ``scripts/views_compact_lef.py`` then covers M1 to M6 with one obstruction each, 0.5 um inside the die edge so that the edge pins on M4 and M5 stay reachable, and leaves out the implant layers. It keeps the real shapes of V6, M7, V7, M8, V8 and M9 (``VIEWS_COVERED_LAYERS`` and ``VIEWS_REAL_LAYERS`` in ``views.mk``). Your router therefore sees the block's real M7: signal wires on the two owned tracks of every three, and the landings of the power via stacks, each one track wide on a track with ``k`` mod 3 equal to 0. The unmerged abstract stays beside it as ``galena_ime_shapes.lef``.
 
 The flow keeps its router off the reserved tracks with one M7 routing obstruction per track, one track wide over the whole die height. These are no metal of the block, but the stock abstract writes each of them into OBS. ``scripts/write_views.tcl`` therefore deletes them in its session before it writes the abstract, and leaves the database untouched. It deletes only obstructions that are one track wide, span the die height and sit on a reserved track. Any other obstruction is kept, and the check below reports it if it lies on a reserved track.
 
@@ -159,70 +159,36 @@ Checking the views
 
 The track period and index are read from the flow settings (``M7_RESERVED_PERIOD``, ``M7_RESERVED_INDEX``). ``make views-check-fault`` copies the abstract with its first M7 obstruction moved onto the nearest reserved track (``tests/views/move_obs.py``) and passes only if the check then fails with ``FAIL lef tracks: 1 faults, first: OBS M7 shape ... lies on reserved track``.
 
-Views of run L
+Views of run P
 --------------
 
-The views of version 1.0 were written by ``make views`` inside ``make signoff`` of run L, the release run, from its routed database in a fresh clone, with the parasitics extracted from it. The sign-off of that run gave SIGNOFF PASS. ``make views-check`` passes on them, and ``make views-check-fault`` fails the check on a copy with one obstruction moved onto a reserved track, as it must (``runs/excerpts/l_routed_checks.txt``). The scan shift and the four-state reset simulation ran on ``galena_ime.v`` and passed. The views are rebuilt, not committed, so you get them by running ``make signoff`` (or ``make finish`` and ``make views``) on the release commit. The SRAM arcs in the timing models come from the SRAMs' typical-only view, so the models' arcs through the SRAMs are estimates. The views of runs H, I and K were built the same way.
+The views of version 1.2 are written by ``make views`` inside ``make signoff`` of run P, from the database that the flow leaves in ``build/flow/results/asap7/galena_ime/base/6_final.odb``, with the parasitics extracted from it. Version 1.2 is built from the RTL by the flow, so its cells, wires, parasitics and timing models are new. Its outline, pins, pin order and supply straps are those of versions 1.0 and 1.1, so the abstract has the same size and pins, and no port is added or removed. The figures below are those of run P's views, written before its machine stopped.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run L
+     - Run P
    * - Reserved-track obstructions left out of the abstract
      - 1,282, and no other obstruction
    * - M7 shapes in the abstract, all beside the reserved tracks
-     - 3,200 (signal wires and via landings)
+     - not recorded in run P
    * - Pin shapes in ``galena_ime_pins.csv``
-     - 424 (401 signal pins, 23 M9 straps)
+     - 424 (401 signal pins, 12 VDD and 11 VSS straps on M9)
    * - ``galena_ime.lef`` and ``galena_ime_shapes.lef``
-     - 0.2 MB and 136 MB
+     - 0.2 MB and 137 MB
    * - ``galena_ime.v``
-     - 22.4 MB, with 15 physical-only cell types left out
+     - 22.5 MB, 94,797 standard cells and 6 SRAMs, with 15 physical-only cell types left out
    * - Each ``.spef``
-     - 134 MB, one extraction copied for each corner
+     - 136 MB (95,670 signal nets), one extraction copied for each corner
    * - Each ``.lib``
-     - 0.28 MB
-
-Views of run N
---------------
-
-The views of version 1.1 are written from run N, the functional ECO on the routed layout of version 1.0, built by ``make signoff`` from a clean checkout (run record "Functional ECO for version 1.1"). ``make views`` reads the database that ``make eco-repair`` leaves in ``build/flow/results/asap7/galena_ime/base/6_final.odb`` and extracts its parasitics, as for run L. ``make signoff`` writes the views in this way before its sign-off step, and the figures below are from the views and logs of that step in run N.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Run L
-     - Run N
-   * - Reserved-track obstructions left out of the abstract
-     - 1,282, and no other obstruction
-     - 1,282, and no other obstruction
-   * - M7 shapes in the abstract
-     - 3,200 (signal wires and via landings)
-     - 3,208 (signal wires and via landings)
-   * - Pin shapes in ``galena_ime_pins.csv``
-     - 424 (401 signal pins, 23 M9 straps)
-     - 424 (401 signal pins, 23 M9 straps)
-   * - ``galena_ime.lef`` and ``galena_ime_shapes.lef``
-     - 0.2 MB and 136 MB
-     - 0.2 MB and 138 MB
-   * - ``galena_ime.v``
-     - 22.4 MB, with 15 physical-only cell types left out
-     - 22.7 MB, 95,317 standard cells and 6 SRAMs, with 15 physical-only cell types left out
-   * - Each ``.spef``
-     - 134 MB, one extraction copied for each corner
-     - 138 MB (95,798 signal nets), one extraction copied for each corner
-   * - Each ``.lib``
-     - 0.28 MB
      - 0.28 MB, cell ``galena_ime`` with 403 pins
 
-The block takes the same place at your level as version 1.0. The ECO keeps the outline, the pins, their order and the power grid, so the abstract has the same size, pins and supply straps, and the pin order file lists the same 424 pin shapes. No port is added or removed. The changes that you can see are these:
+The changes that you can see against the views of version 1.1 are these:
 
-* The status word that a ring capture takes is 72 bits wide, with ``acc_saturated`` at bits 71:64, so you shift eight more bits out of ``ring_out`` to read it (Galena-IME interface, section "Register ring").
-* ``galena_ime.v`` contains 95,317 standard cells, 1,372 more than run L. They are the patch's 663 cells net, 495 spare cells and 214 buffers of the ECO's repair (Galena-IME specification, section "Sizing").
-* The spare cells are instances at the top level of the netlist, named by island and kind (for example ``spare_0_nand2`` and ``spare_0_flop``). Their gate inputs are tied to the island's own tie cell and their outputs are open, and each spare flop has its D input tied low, so they add no function. The spare flops are in the scan chains, which now hold 505 to 507 flops. The Galena-IME integration gives the chains in section "Scan" and the places of the islands in section "Spare cells".
-* The timing models are written again from run N's layout and parasitics. Their arcs and the clock-tree figures below replace those of run L.
+* ``galena_ime.v`` holds no spare cells, because version 1.2 has none. Its scan chains hold 503 or 504 flops (Galena-IME integration, section "Scan").
+* The ring's configuration request flop (``u_ring/u_config_request/data_out$_DFF_PP0_``, a ``DFFASRHQNx1_ASAP7_75t_L``) has an asynchronous clear from the ring's reset synchronizer and is not on a scan chain.
+* The timing models are written from run P's layout and parasitics, so their arcs and the clock-tree figures below are new.
 
 .. list-table::
    :header-rows: 1
@@ -233,24 +199,24 @@ The block takes the same place at your level as version 1.0. The ECO keeps the o
      - ``ring_clk``, earliest register (ps)
      - ``ring_clk``, latest register (ps)
    * - ``galena_ime_slow.lib``
-     - 195.9
-     - 306.5
-     - 106.3
-     - 165.3
+     - 213.2
+     - 311.3
+     - 103.6
+     - 163.1
    * - ``galena_ime_typical.lib``
-     - 155.7
-     - 249.4
-     - 86.6
-     - 131.1
+     - 168.3
+     - 252.8
+     - 84.1
+     - 129.6
    * - ``galena_ime_fast.lib``
-     - 132.4
-     - 216.6
-     - 75.0
-     - 111.9
+     - 142.4
+     - 219.1
+     - 72.7
+     - 110.4
 
-The figures are the rising-edge values of ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin. ``galena_ime.sdc`` is still of mode ``func`` alone, and its port delays refer to the clock pins of ``u_config/config_slots[157]$_DFF_P_`` (784 delays) and ``u_ring/shift_low[12]$_SDFF_PP0_`` (10 delays). The constraints of mode ``shift`` stay in ``constraints/shift.sdc`` and are not part of the views.
+The figures are the rising-edge values of ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin. ``galena_ime.sdc`` is of mode ``func`` alone, and its port delays refer to the clock pins of ``u_cim_ingest/write_data[72]$_DFF_P_`` (784 delays) and ``u_ring/update_register[1169]$_DFF_P_`` (10 delays). The constraints of mode ``shift`` stay in ``constraints/shift.sdc`` and are not part of the views.
 
-To build the views of version 1.1, run ``make signoff`` in a checkout of version 1.1. It rebuilds version 1.0 from its release commit (``make base``), applies the ECO and its repair round (``make eco``, ``make eco-repair``), writes the views, runs the sign-off and then the routed-design checks. Once ``make eco-repair`` has written ``6_final.odb``, you can also run the steps alone:
+To build the views of version 1.2, run ``make signoff`` in a checkout of version 1.2. It runs the flow from the RTL to the GDS, writes the views, runs the sign-off and then the routed-design checks. Once the flow has written ``6_final.odb``, you can also run the steps alone:
 
 ::
 
@@ -258,8 +224,6 @@ To build the views of version 1.1, run ``make signoff`` in a checkout of version
    make views-check
    make views-check-fault
 
-The earliest ``clk`` register is 15.8 ps earlier at SS than in run M's models (211.7 ps), and the latest ``ring_clk`` register 15.8 ps earlier (181.1 ps). Run N moves the spare flops onto free-running leaves ahead of the clock gates and gives the ring flops of bits 71:64 a gate copy of their own, which fits both figures; which registers set them was not traced.
+In run P these checks ran inside ``make signoff``, and their output was lost with its machine.
 
-In run N, ``make views-check`` passed on these views in the routed-design checks of ``make signoff``. The abstract has the macro ``galena_ime`` at 246.24 x 164.16 um with the 403 pins of the pin order file, the 1,282 reserved M7 tracks are free with the 3,208 M7 shapes beside them, and each of the three models has the cell ``galena_ime`` with 403 pins. ``make views-check-fault`` failed the check on a copy with one obstruction moved onto reserved track 41, as it must. The scan shift through all 24 chains and the four-state reset simulation both ran on ``galena_ime.v`` and passed. The sign-off's ``[frozen]`` check found no change of outline, pins or pin order against version 1.0's database.
-
-The sign-off of run N gave SIGNOFF PASS, so these are the signed-off views of version 1.1; ``signoff run --release`` on run N's build was cut off when its machine stopped, and on the build of run O, its repeat, it gave SIGNOFF PASS. The sessions that wrote ``galena_ime.sdc`` and the three timing models read every net of the SPEF: their logs hold no warning of a missing net or instance (run M's held 139, for the counter's new clock gate). The models were not compared with a flat timing run of the netlist and its SPEF, and their arcs through the SRAMs are estimates, as for run L.
+The views are rebuilt, not committed. Those of version 1.1 come from ``make signoff`` at commit 21933d7, which rebuilds version 1.0 and applies the ECO, and those of version 1.0 from ``make signoff`` at commit 8001ea9. The models were not compared with a flat timing run of the netlist and its SPEF, and their arcs through the SRAMs are estimates.

@@ -252,44 +252,32 @@ LVT is the base threshold for flip-flops and clock buffers. SLVT is allowed wher
 Power
 -----
 
-Power is measured at the typical corner on the routed design with its extracted parasitics and the activity of the testbench's sustained workload (``test=workload``, mode ``func``, ``clk`` at 941 ps), by the sign-off's power check. In run L, the release run, the workload's activity annotated 100% of 325,316 pins, and one copy took 64.4 mW. In run N, the signed-off ECO of version 1.1, the workload of the version 1.1 testbench (23,006 cycles, against 22,921 in run L) annotated 100% of 329,122 pins, and one copy took 64.54 mW, about 0.2 mW more than in run L (run M, the first ECO, 64.45 mW).
+Power is measured at the typical corner on the routed design with its extracted parasitics and the activity of the testbench's sustained workload (``test=workload``, mode ``func``, ``clk`` at 941 ps), by the sign-off's power check. In run P the workload (23,006 cycles) annotated every pin that the sign-off counts, and one copy took 64.69 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Run I (mW)
-     - Run L (mW)
-     - Run N (mW)
+     - Run P (mW)
    * - Clock network
-     - 4.8
-     - 4.8
-     - 4.8
+     - not recorded
    * - Sequential
-     - 1.7
-     - 1.7
-     - 1.8
+     - not recorded
    * - Combinational
-     - 5.8
-     - 5.9
-     - 6.0
+     - not recorded
    * - Six SRAMs
-     - 51.9
-     - 51.9
-     - 51.9
+     - not recorded
    * - Total
-     - 64.3
-     - 64.4
-     - 64.5
+     - 64.69
 
-The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to the figure from each SRAM's typical-only Liberty view, which leaves about 17.9 mW for the latter. The static drop of run L was 0.81% on VDD (5.67 mV) and 0.76% on VSS (5.34 mV), against 3% on each rail, the same as in run I. Run N gave the same drop, 0.81% on VDD (5.67 mV, worst at ``u_sig_ram``) and 0.76% on VSS (5.34 mV, worst at ``u_res_ram``). These run N figures come from the power and IR drop checks of its sign-off, which both passed.
+The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to the figure from each SRAM's typical-only Liberty view. The static drop of run P is 0.96% on VDD (6.72 mV, worst beside ``u_cov_ram1``) and 0.80% on VSS (5.62 mV, worst beside ``u_res_ram``), against 3% on each rail, from the sign-off's IR drop check.
 
 Sizing
 ------
 
 ``LANES`` is the size lever, allowed from 3 to 5. It also sets the throughput, one interferer vector every ``ceil(10 / LANES)`` cycles, and the target of 3 cycles holds at four or five lanes. The statement of work estimated about 50,000 placed cells, and the first floorplan was derived from about 9,500 scan flip-flops and 40,500 other cells. The first synthesis at four lanes gave 91,182 cells, and a lane costs about 3,500, so three lanes would give about 88,000 and five about 95,000 (run record "Sizing at the first synthesis and placement"). No setting of the lever comes near the estimate, and three lanes would miss the throughput target, so ``LANES`` is 4 and the planned size is corrected to about 89,000 synthesized and 97,000 placed cells. The design is neither padded nor cut to move the count.
 
-The table gives the placed standard cells of run I after the clock tree (``4_cts.odb``, ``make unit-cells``), by unit. Cells that the flow adds are counted apart from the units. The six SRAMs (7,724.6 um²) are not counted.
+The table gives the standard cells of run P in its final database (``6_final.odb``, ``make unit-cells``), by unit. Cells that the flow adds are counted apart from the units. Filler and decap cells (131,909 cells, 15,902.3 um²) and the six SRAMs (7,724.6 um²) are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -298,170 +286,61 @@ The table gives the placed standard cells of run I after the clock tree (``4_cts
      - Cells
      - Area (um²)
    * - Ingest (both streams)
-     - 2,360
-     - 444.1
+     - 2,361
+     - 444.0
    * - Sequencer and precoder
-     - 22,178
-     - 2,877.9
+     - 22,175
+     - 2,879.1
    * - Signal averager
      - 2,134
      - 255.3
    * - Lane 0
-     - 5,555
-     - 788.1
+     - 5,602
+     - 793.4
    * - Lane 1
-     - 5,504
-     - 782.8
+     - 5,580
+     - 791.5
    * - Lane 2
-     - 4,944
-     - 682.3
+     - 4,973
+     - 686.0
    * - Lane 3
-     - 4,955
-     - 683.6
+     - 4,965
+     - 682.0
    * - Lane preload and operand registers
-     - 1,491
-     - 297.4
+     - 1,497
+     - 298.7
    * - Write-back
-     - 1,202
-     - 109.7
+     - 1,205
+     - 110.7
    * - SINR front end
-     - 20,104
-     - 2,586.7
+     - 20,114
+     - 2,589.8
    * - Record queue and egress
-     - 4,858
-     - 848.3
+     - 4,882
+     - 855.1
    * - Ring and configuration
-     - 9,182
-     - 1,737.4
+     - 9,258
+     - 1,750.2
    * - Top level (reset synchronizers and glue)
      - 121
      - 11.7
    * - Clock tree
-     - 356
-     - 108.4
+     - 395
+     - 113.5
    * - Repair and hold buffers
-     - 6,958
-     - 573.7
-   * - Scan port buffers and lockup latch
-     - 49
-     - 3.7
-   * - Tie cells
-     - 30
-     - 1.3
-   * - Taps
-     - 5,626
-     - 164.1
-   * - Total
-     - 97,607
-     - 12,956.6
-
-The estimate undercounted the precoder and the SINR front end most. Together they hold about 42,300 cells, against about 16,100 and 21,600 at the first synthesis. The ring and the core's active table hold a 1,185-bit shift register with its update register, every register has a synchronous reset, and every register group has a clock gate. The sign-off's size check counts 84,031 cells in run I without buffers and ties, against the 100,000 that its limits plan. Area recovery, for example dropping the reset of datapath registers, is not part of release 1.0.
-
-Version 1.1 adds its cells to the routed layout of run L, so run N holds run L's cells and the ECO's. The table gives the standard cells of run N in its final database (``6_final.odb``, ``make unit-cells``), by the same units as above, with the ECO's spare cells in a row of their own. Filler and decap cells (131,385 cells, 15,841.2 um²) and the six SRAMs are not counted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Cells
-     - Area (um²)
-   * - Ingest (both streams)
-     - 2,360
-     - 444.1
-   * - Sequencer and precoder
-     - 22,179
-     - 2,881.4
-   * - Signal averager
-     - 2,134
-     - 255.3
-   * - Lane 0
-     - 5,679
-     - 800.3
-   * - Lane 1
-     - 5,748
-     - 805.8
-   * - Lane 2
-     - 5,037
-     - 691.7
-   * - Lane 3
-     - 5,074
-     - 694.6
-   * - Lane preload and operand registers
-     - 1,493
-     - 297.6
-   * - Write-back
-     - 1,202
-     - 109.7
-   * - SINR front end
-     - 20,104
-     - 2,587.2
-   * - Record queue and egress
-     - 4,858
-     - 848.4
-   * - Ring and configuration
-     - 9,263
-     - 1,751.8
-   * - Top level (reset synchronizers and glue)
-     - 121
-     - 11.7
-   * - Clock tree
-     - 356
-     - 108.4
-   * - Repair and hold buffers
-     - 9,135
-     - 766.3
+     - 9,455
+     - 788.7
    * - Scan port buffers and lockup latch
      - 49
      - 3.8
-   * - Spare cells
-     - 495
-     - 56.4
    * - Tie cells
-     - 30
-     - 1.3
+     - 31
+     - 1.4
    * - Taps
      - 5,626
      - 164.1
    * - Total
-     - 100,943
-     - 13,279.9
+     - 100,423
+     - 13,218.8
 
-Without its taps, run N has 95,317 cells, the count of placed cells in its sign-off, which is 1,372 more than the 93,945 of run L. Its cell area in the sign-off is 13,115.8 um², against 12,973.9 um² in run L. The patch adds 671 cells and removes the eight cells of the old data cones of ring bits 71:64, 663 cells net. The ECO also places 495 spare cells, and its two repair rounds add 214 buffers, 199 in the ECO round and 15 in the repair round (run record "Functional ECO for version 1.1"). The report counts the patch's cells in their units and lists the 668 that carry the patch's names again in the table below; the other three are the new copies of existing clock gates, which keep the gates' names and count in the ring and configuration row above. A unit that is not in that table keeps run L's count, because the patch does not touch it and the ECO's buffers count as repair buffers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Patch cells
-     - New registers
-     - Area (um²)
-   * - Lane 0
-     - 121
-     - 3
-     - 12.1
-   * - Lane 1
-     - 241
-     - 3
-     - 23.0
-   * - Lane 2
-     - 91
-     - 2
-     - 9.4
-   * - Lane 3
-     - 117
-     - 2
-     - 10.9
-   * - Lane preload and operand registers
-     - 2
-     - 0
-     - 0.2
-   * - Ring and configuration
-     - 61
-     - 25
-     - 14.1
-   * - Total
-     - 633
-     - 35
-     - 69.7
-
-The 35 new registers are the ten lane flags, the eight bits of ``acc_saturated``, eight new bits each in the holding register and in the ring's copy, and the counter's clock gate. The lanes take most of the patch because it rebuilds the top carries of each lane's two adders. The sign-off's size check counts the synthesized netlist of the version 1.1 RTL, not the patched layout. In run N, as in run M, it found 84,252 cells without buffers and ties, 221 more than the 84,031 of version 1.0.
+Without its taps, run P has 94,797 cells. The estimate undercounted the precoder and the SINR front end most. Together they hold about 42,300 cells, against about 16,100 and 21,600 at the first synthesis. The ring and the core's active table hold a 1,185-bit shift register with its update register, almost every register has a synchronous reset, and every register group has a clock gate.  Area recovery, for example dropping the reset of datapath registers, has not been done.

@@ -146,9 +146,9 @@ The testbench does not see when a late subband starts, when a packet buffer is f
 Mutants and inserted faults
 ---------------------------
 
-The sign-off's mutation check draws its own mutants from the RTL text, 30 over all modules and 20 more in control logic, and the project does not choose them. The few lines that version 1.1 adds are unlikely to be drawn, and the draw of the version 1.1 function checks (see "Results of version 1.1") holds none of them. The new logic is therefore covered by faults of the project's own. Each is a patch in ``tests/faults/`` that breaks one line of the version 1.1 RTL, and each but ``flag_reset_lost`` has a ``[[fault]]`` entry in ``signoff/galena_ime.toml``. The sign-off's faults check applies every patch to its own copy of the project, repeats the 11 runs on it, and passes a fault only when a run that passes on the clean copy fails. You run it alone with ``signoff run signoff/galena_ime.toml --only faults -j 4``, which takes about 20 minutes.
+The sign-off's mutation check draws its own mutants from the RTL text, 30 over all modules and 20 more in control logic, and the project does not choose them. The few lines that versions 1.1 and 1.2 add are unlikely to be drawn, and the draw of the version 1.1 function checks (see "Results of version 1.1") holds none of them. The new logic is therefore covered by faults of the project's own. Each is a patch in ``tests/faults/`` that breaks one line of the saturation counter of version 1.1 or of the power-up mend of version 1.2, and each but ``flag_reset_lost`` has a ``[[fault]]`` entry in ``signoff/galena_ime.toml``. The sign-off's faults check applies every patch to its own copy of the project, repeats the bench runs on it, and passes a fault only when a run that passes on the clean copy fails. You run it alone with ``signoff run signoff/galena_ime.toml --only faults -j 4``, which takes about 20 minutes.
 
-The table gives the verdicts of that command (``signoff`` 1.6d) on the version 1.1 RTL with this testbench, the saturate run's status read in reset included. It passed with 20 of 20 faults caught in 1,264 s, and the clean copy passed every run. A fault in the flags or the count shows as a wrong ``acc_saturated`` in the status word at the end of the first pass of ``saturate`` or at the end of ``ring``. The stop at 255 and bit 71 show only after the last pass of ``saturate``, and a fault in the counter's reset shows in the status word that ``saturate`` reads with the core in reset.
+The table gives the verdicts of that command (``signoff`` 1.6d) on the version 1.1 RTL with the testbench of version 1.1 for the first 20 faults, where it passed with 20 of 20 caught in 1,264 s and the clean copy passed every run, and the runs that fail each fault of the power-up mend in a Verilator build of the bench from a zero start. A fault in the flags or the count shows as a wrong ``acc_saturated`` in the status word at the end of the first pass of ``saturate`` or at the end of ``ring``. The stop at 255 and bit 71 show only after the last pass of ``saturate``, and a fault in the counter's reset shows in the status word that ``saturate`` reads with the core in reset.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,59 @@
+Power-up reset and version 1.2
+==============================
+
+Version 1.2 mends a power-up fault of the configuration crossing and is built by a new run of the flow from the RTL (run P), not as an ECO on version 1.1's layout. Its function is otherwise that of version 1.1.
+
+Fault
+-----
+
+RTL simulation with every flop and SRAM word at a random power-up value found that a short core reset could copy a configuration that nobody wrote. Both pins fell together before the first clock edge, ``rst_n`` rose after one to four ``clk`` cycles and ``ring_rst_n`` after three or four ``ring_clk`` cycles, and packets were then sent with no ring operation at all. In some power-up states a result record left a fraction of a microsecond later, computed with an interferer count and hypotheses from the update register's power-up bits, and the table kept them until a configuration was written.
+
+The ring's configuration request had only a synchronous reset from the ring's internal reset, which acts at the third ``ring_clk`` edge after the pin falls, up to about 30 ns later. The core's internal reset ends four ``clk`` edges after ``rst_n`` rises, about 5 ns after a one-cycle pulse. The core then saw the request's power-up value through its synchronizer, with its own acknowledge cleared by the reset, and copied the update register, which has no reset. With ``test_mode`` at 1, where the core's internal reset follows the pin, a pulse across one ``clk`` edge could also release the core while the synchronizer's second stage still held its power-up value.
+
+Mend
+----
+
+The RTL change (commit afacc02) has two parts:
+
+* The request flop is cleared asynchronously by the ring reset synchronizer's second stage, which asserts with the pin and releases on a ``ring_clk`` edge, or by the pin itself with ``test_mode`` at 1. It sits in a module of its own (``galena_clear_flop``), so the scan swap keeps it off the chains as it does the synchronizers. The ring accepts no update while the clear is asserted, so a ring reset never loads the update register behind a copy that the core may be making.
+* The core copies only when its synchronized request has been high at two ``clk`` edges in a row since its reset. A power-up value left in the synchronizer is then never copied, and a request pending in the ring across a core reset is still copied, at the sixth ``clk`` edge after ``rst_n`` rises.
+
+No logic inside the block can tell the request of a ring that was never reset from a real one, when the core leaves its reset long before the ring is reset. The Galena-IME integration notes, section "Resets", therefore state a power-up rule: ``ring_rst_n`` must be low before ``rst_n`` rises, with a rising ``clk`` edge between the two. The Galena-IME interface, section "Resets", says what the core copies when the rule is not kept.
+
+Tests
+-----
+
+The bench's twelfth run, ``test=power_up``, powers up with both pins falling together, ``rst_n`` low for one to four ``clk`` edges and ``ring_rst_n`` for three or four ``ring_clk`` edges by the seed, sends packets and residual records with no configuration, and fails on any record or a non-zero status word. It then stops ``clk``, raises a request through the ring that the core cannot see, resets both domains and starts ``clk`` again, which must give no record either. A further phase with ``test_mode`` at 1 resets both domains one to four ``clk`` edges after a request is raised, with ``rst_n`` low across one edge. The run ends with a configured case that must come out exact.
+
+``make power-up-sim`` runs ``test=power_up`` from 24 random power-up states, with ``test_mode`` at 0 and at 1, at four lanes and at five, with Verilator's random initial values. ``make power-up-sim-fault`` runs it at four lanes on a copy of the RTL with the mend taken out, and must fail.
+
+From a zero start, the RTL before the mend fails ``test=power_up`` in its stopped-clock phase. A copy with only the request flop's clear taken out (``tests/faults/request_clear_lost.patch``) fails it there too, and a copy with only the core's second sighting taken out (``tests/faults/request_seen_lost.patch``) fails its ``test_mode`` phase. ``make power-up-sim-fault`` failed as it must, with 48 of 48 states failing at four lanes: 1 of 24 (``test_mode`` 0) and 5 of 24 (``test_mode`` 1) in the power-up phase and the rest in the stopped-clock phase. Random states alone open the window less often than a stopped clock does, so the deterministic phases carry the test.
+
+Run P
+-----
+
+Run P was ``make signoff`` in a working checkout with ``build/`` a new, empty folder, at eight threads, with the flow of commit e7693b0: the RTL of commit afacc02 and the flow files of version 1.1, with no stage after ``finish``. CI on a fresh clone of commit e7693b0 (1,680 s, PASS, beside run P's global and detailed routing) wrote a synthesized netlist and a database after global placement with the same SHA-256 checksums as run P's (``4df309ec...`` for ``1_2_yosys.v``, ``c3abc26c...`` for ``3_3_place_gp.odb``).
+
+Stage times at eight threads: synthesis 390 s, floorplan and scan swap 92 s, global placement and scan stitch 994 s, placement 238 s, placement repair 245 s, clock tree with repair 529 s, global route with repair 2,435 s. The floorplan step replaced 12,094 flops by scan flops and left four synchronizer flops and the request flop off the chains.
+
+Its sign-off (``signoff run`` in both modes at SS, TT and FF, with ``--record``) gave SIGNOFF FAIL, with every check passing except three:
+
+* ``slack``: hold -0.066 ps at the fast corner on one scan link inside lane 2 (``latched_real[3]`` to the SI pin of ``latched_imag[4]``), setup +17.5 ps.
+* ``clocks``: six clock pins over 60 ps at the typical corner, the worst 65.0 ps, all on ``u_result/u_queue/g_entry[12].stored[*]``, whose leaf driver the flow sized for the slow and fast corners only.
+* ``routing``: one M2 corner spacing on ``u_result/u_queue/net10536`` at (209.187, 148.563) um, which the router's own check did not report.
+
+It measured 64.69 mW at the typical corner, 527,291 um of wire, a cell area of 13,054.7 um² and 89,590 cells after synthesis. The machine stopped before the repair that these misses called for was run, and the build was lost with it, so run P has no excerpt, and its figures here are those that its sign-off printed and recorded.
+
+Route repair
+------------
+
+``make route-repair`` is a scripted stage after ``finish`` that mends such misses on the routed database, and ``make signoff`` now runs it:
+
+* ``flow/eco_extract.tcl`` extracts the routed wires in a session of its own.
+* ``flow/eco_clock_slew.tcl`` reads the database with those parasitics at the typical corner alone, and upsizes by one size a round the driver of every clock pin over ``ROUTE_REPAIR_CLOCK_SLEW`` (55 ps, against the specification's 60 ps), timing again after each round. It writes the list of drivers to upsize. On run P's clock tree database with estimated parasitics and a 45 ps limit, its first round upsized 18 drivers of 295 pins over the limit, and its second round found none over.
+* ``flow/eco_repair.tcl`` applies that list, repairs design rules and hold to a 2 ps margin at both corners with setup left as routed, and routes the changed nets again, with the nets named in ``ROUTE_REPAIR_NETS`` (here the net that run P's routing check marked).
+
+Run Q
+-----
+
+Run Q is ``make finish`` and ``make route-repair`` at commit c801303 in a working checkout with ``build/`` a new, empty folder, at eight threads, on a new machine. Its synthesized netlist, its placement, its clock tree step (1,893 hold buffers) and its global route (1,955 hold buffers, 330 buffers for design rules) repeat run P's. Its detailed route ended with no violation. At this commit its route repair and sign-off have not completed.
