@@ -56,4 +56,13 @@ Route repair
 Run Q
 -----
 
-Run Q is ``make finish`` and ``make route-repair`` at commit c801303 in a working checkout with ``build/`` a new, empty folder, at eight threads, on a new machine. Its synthesized netlist, its placement, its clock tree step (1,893 hold buffers) and its global route (1,955 hold buffers, 330 buffers for design rules) repeat run P's. Its detailed route ended with no violation. At this commit its route repair and sign-off have not completed.
+Run Q is ``make finish`` and ``make route-repair`` at commit c801303 in a working checkout with ``build/`` a new, empty folder, at eight threads, on a new machine. Its synthesized netlist, its placement, its clock tree step (1,893 hold buffers, setup +0.08 ps and hold +4.63 ps at the step's margins) and its global route (1,955 hold buffers, 330 buffers for design rules) repeat run P's. Its detailed route ended with no violation, and ``make finish`` ended at 391 s.
+
+``make route-repair`` took 4,018 s, most of it in the detailed route of the changed nets:
+
+* ``flow/eco_clock_slew.tcl`` timed 12,958 clock pins at the typical corner on the extracted wires: worst 65.0 ps at ``u_result/u_queue/g_entry[12].stored[9]``, 10 pins over 55 ps. It upsized two clock gates, ``u_result/u_queue/g_entry[12].u_gate/u_icg`` (ICGx2 to ICGx3) and ``u_engine/u_precoder/g_half[0].g_store.g_port[3].u_word_gate/u_icg`` (ICGx4 to ICGx5), and its second round found the worst pin at 54.0 ps and none over.
+* ``flow/eco_repair.tcl``, with the flow's constraints less the pre-route margins: before, setup +19.7 ps and hold -1.6 ps; it upsized the two gates, inserted one buffer for design rules and five hold buffers, and marked 20 nets to route again, one of them ``u_result/u_queue/net10536``. The detailed route went from 74 violations to none in four passes. After: setup +19.8 ps and hold +2.3 ps.
+
+The sign-off of run Q ran ``signoff run`` alone (``make signoff-run``, 14 threads) on that database, with the hand-off views and the routed-design checks not run, because the session's time did not allow them.
+
+@@RUN_Q_SIGNOFF@@
