@@ -65,4 +65,4 @@ Run Q is ``make finish`` and ``make route-repair`` at commit c801303 in a workin
 
 The sign-off of run Q ran ``signoff run`` alone (``make signoff-run``, 14 threads) on that database, with the hand-off views and the routed-design checks not run, because the session's time did not allow them.
 
-It gave SIGNOFF FAIL. Slack (45 of 45 items), clocks (16 of 16), bench (16 of 16), gate-level simulation (24 of 24), equivalence, LVS, power, IR drop, mutants and the other checks that had reported by then passed. DRC failed on one marker, M2.S.6 (minimum corner-to-corner spacing between two M2 shapes, 20 nm) at (209.19, 148.56) um, the spot of run P's routing miss: the repair routed ``u_result/u_queue/net10536`` again, and the router gave the same shapes. The neighbouring net at that corner was not routed again. The next round should route both nets at the spot again, or place a small routing blockage there before the route, and run the sign-off again. ``runs/excerpts/q_signoff.txt`` holds the sign-off's output.
+It failed DRC and routing on one spot, and so the sign-off fails. Slack (45 of 45 items), clocks (16 of 16), bench (16 of 16), gate-level simulation (24 of 24), equivalence, LVS, power, IR drop, mutants and the other checks that had reported by then passed. DRC failed on one marker, M2.S.6 (minimum corner-to-corner spacing between two M2 shapes, 20 nm) at (209.19, 148.56) um, the spot of run P's routing miss, and the routing check marked Corner_Spacing on M2 of ``u_result/u_queue/net10536`` at 209.187, 148.563 um: the repair routed ``u_result/u_queue/net10536`` again, and the router gave the same shapes. The neighbouring net at that corner was not routed again. The next round should route both nets at the spot again, or place a small routing blockage there before the route, and run the sign-off again. ``runs/excerpts/q_signoff.txt`` holds the sign-off's output.
