@@ -258,3 +258,7 @@ Run M is version 1.1, built as a functional ECO on version 1.0's routed layout r
 Run N is version 1.1 as released: ``make signoff`` in a fresh clone with an empty ``build/``, with the new clock gate in its own module instance, sized and placed as the tree step does, copies of existing gates for registers taken in groups, spare flops on free-running leaves and a hold margin of 5 ps (flow of commit 76519ca). Its sign-off gave SIGNOFF PASS with 30 checks passing, every routed-design check passed, and ``signoff run --release`` on its build was cut off when its machine stopped and has not completed. The same record gives it in section "Run N".
 
 Run O repeats run N from the start at one commit, in a fresh clone of commit 76519ca on a new machine, after run N's release run was cut off with its machine. Its base, ECO round and repair round gave run N's counts, its sign-off gave SIGNOFF PASS with 30 checks, and ``signoff run --release`` on its build passed. The same record gives it in section "Run O".
+
+Run P is version 1.2 from the RTL (commit afacc02, flow of commit e7693b0) with no repair after routing. Its sign-off gave SIGNOFF FAIL on hold at the fast corner (-0.066 ps on a scan link in lane 2), the clock-pin slew at the typical corner (65.0 ps on six pins) and one M2 corner spacing, and its machine stopped before a repair. The record "Power-up reset and version 1.2" gives it in section "Run P".
+
+Run Q is ``make finish`` and ``make route-repair`` at commit c801303 on a new machine, with the same netlist and placement as run P. The repair stage upsized two clock gates and added five hold buffers, and the sign-off then passed slack and clocks, and failed DRC and routing on the one M2 corner spacing at (209.19, 148.56) um, which routing the marked net again did not move. The same record gives it in section "Run Q".
