@@ -102,12 +102,20 @@ finish: route
 # The flow repairs at the slow and fast corners, so a session at the typical corner first lists the clock drivers
 # whose pins exceed ROUTE_REPAIR_CLOCK_SLEW there, and the round upsizes them. The specification's limit is 60 ps.
 # ROUTE_REPAIR_NETS are routed again as well. Run P's sign-off of the unrepaired database marked one M2 corner
-# spacing on u_result/u_queue/net10536, which the router's own check does not see.
+# spacing on u_result/u_queue/net10536, which the router's own check does not see, and run Q's, after that net
+# alone was routed again, marked the same shapes. So every signal net with a shape within ROUTE_REPAIR_SPOT_HALO um
+# of a spot in ROUTE_REPAIR_SPOTS (LAYER:X:Y, um) is routed again as well, around a routing blockage of
+# ROUTE_REPAIR_SPOT_HALF um each side of the spot that is taken away once the route is done.
 ROUTE_REPAIR_CLOCK_SLEW := 55
 ROUTE_REPAIR_NETS := u_result/u_queue/net10536
+ROUTE_REPAIR_SPOTS := M2:209.187:148.563
+ROUTE_REPAIR_SPOT_HALO := 0.1
+ROUTE_REPAIR_SPOT_HALF := 0.03
 ROUTE_REPAIR_SETTINGS := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 \
-	ECO_REROUTE_NETS='$(ROUTE_REPAIR_NETS)'
-ROUTE_REPAIR_INPUTS := flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco_repair.tcl constraints/func.sdc constraints/common.sdc
+	ECO_REROUTE_NETS='$(ROUTE_REPAIR_NETS)' ECO_SPOT_NETS=$(FLOW_RESULTS)/5_spot_nets.txt \
+	ECO_SPOT_BLOCKAGES='$(foreach spot,$(ROUTE_REPAIR_SPOTS),$(spot):$(ROUTE_REPAIR_SPOT_HALF))'
+ROUTE_REPAIR_INPUTS := flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco_spots.py flow/eco_repair.tcl \
+	constraints/func.sdc constraints/common.sdc
 ROUTE_REPAIR_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK)/repair_query
 ROUTE_REPAIR_COMMAND = cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_eco_base.odb && \
@@ -123,6 +131,9 @@ ROUTE_REPAIR_COMMAND = cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_eco_bas
 	cp $(FLOW_RESULTS)/5_eco_base.odb $(FLOW_RESULTS)/5_repair_base.odb && \
 	cp $(FLOW_RESULTS)/5_eco_base.sdc $(FLOW_RESULTS)/5_repair_base.sdc && \
 	cp $(FLOW_RESULTS)/5_eco_before.spef $(FLOW_RESULTS)/5_repair_before.spef && \
+	rm -f $(FLOW_RESULTS)/5_spot_nets.txt && SPOT_DB=$(FLOW_RESULTS)/5_repair_base.odb SPOTS='$(ROUTE_REPAIR_SPOTS)' SPOT_HALO_UM=$(ROUTE_REPAIR_SPOT_HALO) \
+	  SPOT_OUTPUT=$(FLOW_RESULTS)/5_spot_nets.txt $(OPENROAD) -python -no_init -no_splash flow/eco_spots.py \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/galena_ime/base/5_spots.log && test -s $(FLOW_RESULTS)/5_spot_nets.txt && \
 	$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" $(ROUTE_REPAIR_SETTINGS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_repair && \
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc && \

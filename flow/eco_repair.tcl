@@ -145,8 +145,36 @@ foreach name $::env(ECO_REROUTE_NETS) {
   incr touched
   incr rerouted
 }
-puts "Repair nets: $touched to route again, $rerouted of them for the design rule check"
+# Nets near the spots that the sign-off's design rule check marked (listed by flow/eco_spots.py), routed again
+# around a routing blockage at each spot, so that the router cannot draw the same shapes there
+set spot_nets 0
+if {[info exists ::env(ECO_SPOT_NETS)] && $::env(ECO_SPOT_NETS) ne ""} {
+  set file [open $::env(ECO_SPOT_NETS)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "Repair: no net $name near a spot" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr touched; incr spot_nets }
+  }
+}
+puts "Repair nets: $touched to route again, $rerouted of them for the design rule check, $spot_nets near the spots"
 global_route -end_incremental
+
+set blockages {}
+if {[info exists ::env(ECO_SPOT_BLOCKAGES)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach spot $::env(ECO_SPOT_BLOCKAGES) {
+    lassign [split $spot :] layer_name x y half
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} { error "Repair: no layer $layer_name for a blockage" }
+    set box [list [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
+      [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}]]
+    lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+    puts "Repair: routing blockage on $layer_name at $box"
+  }
+}
 
 # Route the changed nets, then repair antennas on them
 detailed_route -output_drc $::env(REPORTS_DIR)/5_repair_drc.rpt -verbose 1
@@ -154,6 +182,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_repair_drc.rpt -verbose 1
 }
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
