@@ -95,6 +95,7 @@ finish: route
 	$(call run_stage,finish,route,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # Repair the last misses on the routed database
+# The stage writes 6_1_fill.odb itself, so it starts by filling the routed database again: a rerun then repeats it.
 # One round on the extracted wires: hold to 2 ps and design rules, with setup left as routed, then the
 # changed nets routed again. The round's constraints leave out the pre-route hold margins and the fanout limit,
 # which the sign-off does not judge. Extraction runs in a session of its own, because a detailed route after it
@@ -107,6 +108,10 @@ finish: route
 # of a spot in ROUTE_REPAIR_SPOTS (LAYER:X:Y, um) is routed again as well, around a routing blockage of
 # ROUTE_REPAIR_SPOT_HALF um each side of the spot that is taken away once the route is done.
 ROUTE_REPAIR_CLOCK_SLEW := 55
+# The specification holds the clk port registers within 30 ps of each other. The tree step balances them on estimated
+# wires, and run R's routed wires spread them to 37.4 ps at the slow corner, so a session at the slow corner resizes
+# their clock drivers until the spread is within ROUTE_REPAIR_PORT_SKEW, and the round applies that list too.
+ROUTE_REPAIR_PORT_SKEW := 26
 ROUTE_REPAIR_NETS := u_result/u_queue/net10536
 ROUTE_REPAIR_SPOTS := M2:209.187:148.563
 ROUTE_REPAIR_SPOT_HALO := 0.1
@@ -114,11 +119,12 @@ ROUTE_REPAIR_SPOT_HALF := 0.03
 ROUTE_REPAIR_SETTINGS := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 \
 	ECO_REROUTE_NETS='$(ROUTE_REPAIR_NETS)' ECO_SPOT_NETS=$(FLOW_RESULTS)/5_spot_nets.txt \
 	ECO_SPOT_BLOCKAGES='$(foreach spot,$(ROUTE_REPAIR_SPOTS),$(spot):$(ROUTE_REPAIR_SPOT_HALF))'
-ROUTE_REPAIR_INPUTS := flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco_spots.py flow/eco_repair.tcl \
+ROUTE_REPAIR_INPUTS := flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco_port_skew.tcl flow/eco_spots.py flow/eco_repair.tcl \
 	constraints/func.sdc constraints/common.sdc
 ROUTE_REPAIR_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK)/repair_query
-ROUTE_REPAIR_COMMAND = cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_eco_base.odb && \
+ROUTE_REPAIR_COMMAND = $(ORFS) DONT_USE_CELLS="$(PLATFORM_DONT_USE)" do-6_1_fill do-6_1_fill.sdc && \
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_eco_base.odb && \
 	grep -v -e '^set_clock_uncertainty .*get_pins' -e '^set_max_fanout' $(FLOW_RESULTS)/6_1_fill.sdc > $(FLOW_RESULTS)/5_eco_base.sdc && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract && \
 	typical_libs="$$($(ROUTE_REPAIR_QUERY) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') \
@@ -128,6 +134,13 @@ ROUTE_REPAIR_COMMAND = cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/5_eco_bas
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit flow/eco_clock_slew.tcl \
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/galena_ime/base/5_clock_slew.log && \
+	slow_libs="$$($(ROUTE_REPAIR_QUERY) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" && \
+	rm -f $(FLOW_RESULTS)/5_port_resize.txt && \
+	SKEW_DB=$(FLOW_RESULTS)/5_eco_base.odb SKEW_SDC=constraints/func.sdc SKEW_SPEF=$(FLOW_RESULTS)/5_eco_before.spef \
+	  SKEW_LIBS="$$slow_libs" SKEW_TARGET_PS=$(ROUTE_REPAIR_PORT_SKEW) SKEW_ROUNDS=8 \
+	  SKEW_OUTPUT=$(FLOW_RESULTS)/5_port_resize.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit flow/eco_port_skew.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/galena_ime/base/5_port_skew.log && test -f $(FLOW_RESULTS)/5_port_resize.txt && \
 	cp $(FLOW_RESULTS)/5_eco_base.odb $(FLOW_RESULTS)/5_repair_base.odb && \
 	cp $(FLOW_RESULTS)/5_eco_base.sdc $(FLOW_RESULTS)/5_repair_base.sdc && \
 	cp $(FLOW_RESULTS)/5_eco_before.spef $(FLOW_RESULTS)/5_repair_before.spef && \

@@ -77,23 +77,25 @@ proc eco_legalize {cells_before} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
-# Upsize the clock drivers that flow/eco_clock_slew.tcl lists for the clock-pin slew at the typical corner
-set resize_file $::env(RESULTS_DIR)/5_clock_resize.txt
-if {![file exists $resize_file]} { error "Repair: no clock driver list at $resize_file" }
-set resize_stream [open $resize_file]
+# Resize the clock drivers that flow/eco_clock_slew.tcl lists for the clock-pin slew at the typical corner, and those
+# that flow/eco_port_skew.tcl lists for the port-register skew at the slow corner
 set resized_clock 0
-foreach line [split [read $resize_stream] "\n"] {
-  if {[string trim $line] eq ""} continue
-  lassign $line inst_name master_name
-  set inst [get_cells $inst_name]
-  set cells [get_lib_cells */$master_name]
-  if {$inst eq "" || [llength $cells] == 0} { error "Repair: cannot size $inst_name to $master_name" }
-  replace_cell $inst [lindex $cells 0]
-  puts "Repair: clock driver $inst_name to $master_name"
-  incr resized_clock
+foreach resize_file [list $::env(RESULTS_DIR)/5_clock_resize.txt $::env(RESULTS_DIR)/5_port_resize.txt] {
+  if {![file exists $resize_file]} { error "Repair: no clock driver list at $resize_file" }
+  set resize_stream [open $resize_file]
+  foreach line [split [read $resize_stream] "\n"] {
+    if {[string trim $line] eq ""} continue
+    lassign $line inst_name master_name
+    set inst [get_cells $inst_name]
+    set cells [get_lib_cells */$master_name]
+    if {$inst eq "" || [llength $cells] == 0} { error "Repair: cannot size $inst_name to $master_name" }
+    replace_cell $inst [lindex $cells 0]
+    puts "Repair: clock driver $inst_name to $master_name"
+    incr resized_clock
+  }
+  close $resize_stream
 }
-close $resize_stream
-puts "Repair: $resized_clock clock drivers upsized"
+puts "Repair: $resized_clock clock drivers resized"
 
 # Repair design rules, setup and hold at both corners
 set_dont_use $::env(DONT_USE_CELLS)
