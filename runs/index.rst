@@ -262,3 +262,5 @@ Run O repeats run N from the start at one commit, in a fresh clone of commit 765
 Run P is version 1.2 from the RTL (commit afacc02, flow of commit e7693b0) with no repair after routing. Its sign-off gave SIGNOFF FAIL on hold at the fast corner (-0.066 ps on a scan link in lane 2), the clock-pin slew at the typical corner (65.0 ps on six pins) and one M2 corner spacing, and its machine stopped before a repair. The record "Power-up reset and version 1.2" gives it in section "Run P".
 
 Run Q is ``make finish`` and ``make route-repair`` at commit c801303 on a new machine, with the same netlist and placement as run P. The repair stage upsized two clock gates and added five hold buffers, and the sign-off then passed slack and clocks, and failed DRC and routing on the one M2 corner spacing at (209.19, 148.56) um, which routing the marked net again did not move. The same record gives it in section "Run Q".
+
+Run R is ``make finish`` and ``make route-repair`` at commit 0649752 on a new machine. The repair stage routed the net at run Q's marker again around a small M2 routing blockage, and the sign-off gave SIGNOFF PASS with 29 checks. Its routed-design checks passed except the clock report: the clk port registers lie 37.4 ps apart at the slow corner, against 30 ps. The record "Power-up reset and version 1.2" gives it in section "Run R".

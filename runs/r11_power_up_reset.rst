@@ -66,3 +66,21 @@ Run Q is ``make finish`` and ``make route-repair`` at commit c801303 in a workin
 The sign-off of run Q ran ``signoff run`` alone (``make signoff-run``, 14 threads) on that database, with the hand-off views and the routed-design checks not run, because the session's time did not allow them.
 
 It failed DRC and routing on one spot, and so the sign-off fails. Slack (45 of 45 items), clocks (16 of 16), bench (16 of 16), gate-level simulation (24 of 24), equivalence, LVS, power, IR drop, mutants and the other checks that had reported by then passed. DRC failed on one marker, M2.S.6 (minimum corner-to-corner spacing between two M2 shapes, 20 nm) at (209.19, 148.56) um, the spot of run P's routing miss, and the routing check marked Corner_Spacing on M2 of ``u_result/u_queue/net10536`` at 209.187, 148.563 um: the repair routed ``u_result/u_queue/net10536`` again, and the router gave the same shapes. The neighbouring net at that corner was not routed again. The next round should route both nets at the spot again, or place a small routing blockage there before the route, and run the sign-off again. ``runs/excerpts/q_signoff.txt`` holds the sign-off's output.
+
+The marker's cause
+------------------
+
+Read from the GDS and the database of run R's ``make finish``, which repeats run Q's up to the repair, the spot holds no second routed net. The marker lies between the lower right corner of the M2 enclosure of a VIA23 of ``u_result/u_queue/net10536`` at (209.169, 148.581) um (M2 from 209.155 to 209.183 um in x, 148.572 to 148.590 um in y) and the upper left corner of an M2 shape inside the ``SDFHx1_ASAP7_75t_L`` cell ``u_result/u_queue/g_entry[69].stored[7]`` (209.191 to 210.209 um, 148.536 to 148.554 um): 8 nm apart in x and 18 nm in y, 19.7 nm corner to corner, against 20 nm. Routing ``net10536`` again in run Q drew the same via, because the router accepted that corner.
+
+``make route-repair`` therefore takes spots as well as nets (commit 0649752). ``flow/eco_spots.py`` lists every signal net with a shape on the spot's layer within ``ROUTE_REPAIR_SPOT_HALO`` (0.1 um) of each spot in ``ROUTE_REPAIR_SPOTS`` (M2 at 209.187, 148.563 um), and fails when no net comes near a spot, since the spot then does not describe the database. ``flow/eco_repair.tcl`` routes those nets again with an M2 routing blockage ``ROUTE_REPAIR_SPOT_HALF`` (0.03 um) each side of the spot, and removes the blockage once the route is done. On run R's database the list held ``u_result/u_queue/net10536`` alone. On a small routed test database the script listed a net for a spot on one of its wires, and failed, as it must, for a spot on M3 that only a VIA12 came near.
+
+Run R
+-----
+
+Run R is ``make finish`` and ``make route-repair`` at commit 0649752 in a working checkout with ``build/`` a new, empty folder, at eight threads, on a new machine. Stage times: synthesis 169 s, floorplan 46 s, global placement 435 s, placement 83 s, placement repair 106 s, clock tree 251 s, global route 1,380 s, detailed route 2,198 s (no violation at the end), finish 253 s, and ``make route-repair`` 1,968 s.
+
+The repair round repeated run Q's: the typical-corner session found the worst clock pin at 65.0 ps and upsized the same two clock gates (worst 54.0 ps after), and the round added one design-rule buffer and five hold buffers and routed 20 nets again, ``net10536`` among them, now around the blockage. The detailed route went from 74 violations to none in four passes. By the flow's timing, setup went from +19.7 to +19.8 ps and hold from -1.6 to +2.3 ps. In the final GDS, ``net10536`` runs on M3 straight past the spot (148.446 to 149.004 um in y) and has no M2 shape there.
+
+``make signoff-run`` (10 threads) then gave **SIGNOFF PASS** with 29 checks passing (``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` not applicable): routing and DRC with no marker, slack 45 of 45 items (setup +17.7 ps at SS in mode func, hold +2.3 ps at FF), clocks 16 of 16, bench 16 of 16, gate-level simulation 24 of 24, equivalence, LVS, power (64.69 mW at TT), IR drop (0.96%), mutants and faults (22 of 22). ``make views`` and ``make routed-checks`` followed on the same database: the views check, scan shift (24 chains, 1,056 cycles), four-state reset, SLVT share (16.06%), the routed floorplan check and loop slack passed, each fault run failed as it must, and ``make clock-report`` failed. The clk port registers lie 37.4 ps apart at the slow corner, from ``u_cim_ingest/skid_valid`` (278.3 ps) to ``u_cim_ingest/skid_data[51]`` (315.8 ps), against the specification's 30 ps; the fast corner gave 24.0 ps. The latest registers hang on four balance buffers of ``u_cim_ingest`` (``port_balance11908`` to ``port_balance11911``) that the tree step inserted to delay early groups on estimated wires, and on the routed wires they are 6 to 8 ps too late. ``runs/excerpts/r_signoff.txt`` and ``runs/excerpts/r_routed_checks.txt`` hold the output. CI passed on a clean clone of commit 0649752 in 1,107 s, beside run R's repair.
+
+Version 1.2 of run R is signed off by ``signoff``, and misses the port-register skew target, which ``signoff`` does not judge and the project's clock report does.
