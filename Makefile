@@ -119,7 +119,7 @@ ROUTE_REPAIR_SPOT_HALF := 0.03
 ROUTE_REPAIR_SETTINGS := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=2 ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 \
 	ECO_REROUTE_NETS='$(ROUTE_REPAIR_NETS)' ECO_SPOT_NETS=$(FLOW_RESULTS)/5_spot_nets.txt \
 	ECO_SPOT_BLOCKAGES='$(foreach spot,$(ROUTE_REPAIR_SPOTS),$(spot):$(ROUTE_REPAIR_SPOT_HALF))'
-ROUTE_REPAIR_INPUTS := flow/eco_extract.tcl flow/eco_clock_slew.tcl flow/eco_port_skew.tcl flow/eco_spots.py flow/eco_repair.tcl \
+ROUTE_REPAIR_INPUTS := flow/eco_extract.tcl flow/final_report_pre.tcl flow/eco_clock_slew.tcl flow/eco_port_skew.tcl flow/eco_spots.py flow/eco_repair.tcl \
 	constraints/func.sdc constraints/common.sdc
 ROUTE_REPAIR_QUERY = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK)/repair_query
