@@ -70,7 +70,7 @@ The modem routes its sample buses across the block on one third of the M7 tracks
    * - ``-bloat_factor 0``
      - every shape as it is in the database: cell shapes, wires, via landings and supply straps
 
-The views use ``-bloat_factor 0``, which also writes every cell's M1 shapes and the threshold implant layers (137 MB in run P). ``scripts/views_compact_lef.py`` then covers M1 to M6 with one obstruction each, 0.5 um inside the die edge so that the edge pins on M4 and M5 stay reachable, and leaves out the implant layers. It keeps the real shapes of V6, M7, V7, M8, V8 and M9 (``VIEWS_COVERED_LAYERS`` and ``VIEWS_REAL_LAYERS`` in ``views.mk``). Your router therefore sees the block's real M7: signal wires on the two owned tracks of every three, and the landings of the power via stacks, each one track wide on a track with ``k`` mod 3 equal to 0. The unmerged abstract stays beside it as ``galena_ime_shapes.lef``.
+The views use ``-bloat_factor 0``, which also writes every cell's M1 shapes and the threshold implant layers (137 MB in run T). ``scripts/views_compact_lef.py`` then covers M1 to M6 with one obstruction each, 0.5 um inside the die edge so that the edge pins on M4 and M5 stay reachable, and leaves out the implant layers. It keeps the real shapes of V6, M7, V7, M8, V8 and M9 (``VIEWS_COVERED_LAYERS`` and ``VIEWS_REAL_LAYERS`` in ``views.mk``). Your router therefore sees the block's real M7: signal wires on the two owned tracks of every three, and the landings of the power via stacks, each one track wide on a track with ``k`` mod 3 equal to 0. The unmerged abstract stays beside it as ``galena_ime_shapes.lef``.
 
 The flow keeps its router off the reserved tracks with one M7 routing obstruction per track, one track wide over the whole die height. These are no metal of the block, but the stock abstract writes each of them into OBS. ``scripts/write_views.tcl`` therefore deletes them in its session before it writes the abstract, and leaves the database untouched. It deletes only obstructions that are one track wide, span the die height and sit on a reserved track. Any other obstruction is kept, and the check below reports it if it lies on a reserved track.
 
@@ -159,28 +159,28 @@ Checking the views
 
 The track period and index are read from the flow settings (``M7_RESERVED_PERIOD``, ``M7_RESERVED_INDEX``). ``make views-check-fault`` copies the abstract with its first M7 obstruction moved onto the nearest reserved track (``tests/views/move_obs.py``) and passes only if the check then fails with ``FAIL lef tracks: 1 faults, first: OBS M7 shape ... lies on reserved track``.
 
-Views of run P
+Views of run T
 --------------
 
-The views of version 1.2 are written by ``make views`` inside ``make signoff`` of run P, from the database that the flow leaves in ``build/flow/results/asap7/galena_ime/base/6_final.odb``, with the parasitics extracted from it. Version 1.2 is built from the RTL by the flow, so its cells, wires, parasitics and timing models are new. Its outline, pins, pin order and supply straps are those of versions 1.0 and 1.1, so the abstract has the same size and pins, and no port is added or removed. The figures below are those of run P's views, written before its machine stopped.
+The views of version 1.2 are written by ``make views`` after ``make route-repair`` of run T, from the database that the flow leaves in ``build/flow/results/asap7/galena_ime/base/6_final.odb``, with the parasitics extracted from it. Version 1.2 is built from the RTL by the flow, so its cells, wires, parasitics and timing models are new. Its outline, pins, pin order and supply straps are those of versions 1.0 and 1.1, so the abstract has the same size and pins, and no port is added or removed. The figures below are those of run T's views.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run P
+     - Run T
    * - Reserved-track obstructions left out of the abstract
      - 1,282, and no other obstruction
    * - M7 shapes in the abstract, all beside the reserved tracks
-     - not recorded in run P
+     - 3,267
    * - Pin shapes in ``galena_ime_pins.csv``
      - 424 (401 signal pins, 12 VDD and 11 VSS straps on M9)
    * - ``galena_ime.lef`` and ``galena_ime_shapes.lef``
      - 0.2 MB and 137 MB
    * - ``galena_ime.v``
-     - 22.5 MB, 94,797 standard cells and 6 SRAMs, with 15 physical-only cell types left out
+     - 22.5 MB, 94,803 standard cells and 6 SRAMs, with 15 physical-only cell types left out
    * - Each ``.spef``
-     - 136 MB (95,670 signal nets), one extraction copied for each corner
+     - 136 MB (95,676 signal nets), one extraction copied for each corner
    * - Each ``.lib``
      - 0.28 MB, cell ``galena_ime`` with 403 pins
 
@@ -188,7 +188,7 @@ The changes that you can see against the views of version 1.1 are these:
 
 * ``galena_ime.v`` holds no spare cells, because version 1.2 has none. Its scan chains hold 503 or 504 flops (Galena-IME integration, section "Scan").
 * The ring's configuration request flop (``u_ring/u_config_request/data_out$_DFF_PP0_``, a ``DFFASRHQNx1_ASAP7_75t_L``) has an asynchronous clear from the ring's reset synchronizer and is not on a scan chain.
-* The timing models are written from run P's layout and parasitics, so their arcs and the clock-tree figures below are new.
+* The timing models are written from run T's layout and parasitics, so their arcs and the clock-tree figures below are new.
 
 .. list-table::
    :header-rows: 1
@@ -200,19 +200,19 @@ The changes that you can see against the views of version 1.1 are these:
      - ``ring_clk``, latest register (ps)
    * - ``galena_ime_slow.lib``
      - 213.2
-     - 311.3
-     - 103.6
-     - 163.1
+     - 311.2
+     - 103.8
+     - 163.4
    * - ``galena_ime_typical.lib``
-     - 168.3
-     - 252.8
-     - 84.1
-     - 129.6
+     - 168.2
+     - 252.7
+     - 84.2
+     - 129.9
    * - ``galena_ime_fast.lib``
-     - 142.4
-     - 219.1
-     - 72.7
-     - 110.4
+     - 142.3
+     - 219.0
+     - 72.8
+     - 110.7
 
 The figures are the rising-edge values of ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin. ``galena_ime.sdc`` is of mode ``func`` alone, and its port delays refer to the clock pins of ``u_cim_ingest/write_data[72]$_DFF_P_`` (784 delays) and ``u_ring/update_register[1169]$_DFF_P_`` (10 delays). The constraints of mode ``shift`` stay in ``constraints/shift.sdc`` and are not part of the views.
 
@@ -224,6 +224,6 @@ To build the views of version 1.2, run ``make signoff`` in a checkout of version
    make views-check
    make views-check-fault
 
-In run P these checks ran inside ``make signoff``, and their output was lost with its machine.
+In run T these checks ran in ``make routed-checks`` and passed, and the fault run failed as it must (``runs/excerpts/t_routed_checks.txt``).
 
 The views are rebuilt, not committed. Those of version 1.1 come from ``make signoff`` at commit 21933d7, which rebuilds version 1.0 and applies the ECO, and those of version 1.0 from ``make signoff`` at commit 8001ea9. The models were not compared with a flat timing run of the netlist and its SPEF, and their arcs through the SRAMs are estimates.

@@ -1,13 +1,7 @@
-# Port-register skew at the slow corner, and the clock drivers to resize
-#
-# The specification holds the clk registers that capture or launch the ce_, cim_ and rec_ ports within 30 ps of each
-# other in clock arrival, at the slow and at the fast corner (Galena-IME specification, section "Clocks"). The tree
-# step balances them on estimated wires; the routed wires can spread them further. This session reads the routed
-# base with its extracted parasitics at the slow corner alone and, one round at a time, resizes the clock driver of
-# the latest port register to a faster cell or that of the earliest to a slower one, whichever narrows the spread
-# most, keeping the worst setup slack at or above 0, until the spread is within PORT_SKEW_TARGET_PS. The arrival is
-# midway between early and late, as in scripts/clock_report.tcl. It writes one line for each resized driver: the
-# instance and its new master. flow/eco_repair.tcl applies the list.
+# Port-register skew repair
+
+# The tree step balances the clk port registers on estimated wires, and routing can spread them past the 30 ps
+# target. Resizing their clock drivers on the extracted wires keeps the routing, and only the resized cells move.
 
 proc fail {message} {
   puts "FAIL eco-port-skew: $message"

@@ -1,12 +1,7 @@
-# Lists the signal nets whose routed shapes come near given spots of a routed database.
-# Run by `openroad -python` in the route repair stage, ahead of the repair round, which routes these nets
-# again around a routing blockage at each spot.
-#   SPOT_DB       routed database to read
-#   SPOTS         spots, each LAYER:X:Y in um, separated by spaces
-#   SPOT_HALO_UM  a shape counts when it comes within this distance of a spot
-#   SPOT_OUTPUT   file that gets one net name a line
-# It fails when a spot names no layer of the database or when no net comes near a spot, since the spot
-# then does not describe this database.
+# Nets near marked spots
+
+# The router can redraw the same shape at a marked spot, so every net near it is listed for a new route.
+# A spot that no net comes near does not describe this database, and the script fails.
 import os
 import sys
 

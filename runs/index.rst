@@ -264,3 +264,5 @@ Run P is version 1.2 from the RTL (commit afacc02, flow of commit e7693b0) with 
 Run Q is ``make finish`` and ``make route-repair`` at commit c801303 on a new machine, with the same netlist and placement as run P. The repair stage upsized two clock gates and added five hold buffers, and the sign-off then passed slack and clocks, and failed DRC and routing on the one M2 corner spacing at (209.19, 148.56) um, which routing the marked net again did not move. The same record gives it in section "Run Q".
 
 Run R is ``make finish`` and ``make route-repair`` at commit 0649752 on a new machine. The repair stage routed the net at run Q's marker again around a small M2 routing blockage, and the sign-off gave SIGNOFF PASS with 29 checks. Its routed-design checks passed except the clock report: the clk port registers lie 37.4 ps apart at the slow corner, against 30 ps. The record "Power-up reset and version 1.2" gives it in section "Run R".
+
+Run S repeated the route repair with the new port-skew step and was stopped, because its timing sessions read 32 balance buffer nets without their wires. Run T is the route repair with that fixed, at commit 8e0e8c0 on run R's routed database. It resized 12 clock drivers of the port registers, and its sign-off gave SIGNOFF PASS with 29 checks, with every routed-design check passing (port-register skew 25.4 ps at SS). It is the signed-off layout of version 1.2. The same record gives both in sections "Port-register skew after routing" and "Run T".

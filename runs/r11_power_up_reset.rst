@@ -84,3 +84,51 @@ The repair round repeated run Q's: the typical-corner session found the worst cl
 ``make signoff-run`` (10 threads) then gave **SIGNOFF PASS** with 29 checks passing (``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` not applicable): routing and DRC with no marker, slack 45 of 45 items (setup +17.7 ps at SS in mode func, hold +2.3 ps at FF), clocks 16 of 16, bench 16 of 16, gate-level simulation 24 of 24, equivalence, LVS, power (64.69 mW at TT), IR drop (0.96%), mutants and faults (22 of 22). ``make views`` and ``make routed-checks`` followed on the same database: the views check, scan shift (24 chains, 1,056 cycles), four-state reset, SLVT share (16.06%), the routed floorplan check and loop slack passed, each fault run failed as it must, and ``make clock-report`` failed. The clk port registers lie 37.4 ps apart at the slow corner, from ``u_cim_ingest/skid_valid`` (278.3 ps) to ``u_cim_ingest/skid_data[51]`` (315.8 ps), against the specification's 30 ps; the fast corner gave 24.0 ps. The latest registers hang on four balance buffers of ``u_cim_ingest`` (``port_balance11908`` to ``port_balance11911``) that the tree step inserted to delay early groups on estimated wires, and on the routed wires they are 6 to 8 ps too late. ``runs/excerpts/r_signoff.txt`` and ``runs/excerpts/r_routed_checks.txt`` hold the output. CI passed on a clean clone of commit 0649752 in 1,107 s, beside run R's repair.
 
 Version 1.2 of run R is signed off by ``signoff``, and misses the port-register skew target, which ``signoff`` does not judge and the project's clock report does.
+
+Port-register skew after routing
+--------------------------------
+
+The clock report of run R lists the latest port registers on four balance buffers of ``u_cim_ingest`` (``port_balance11908`` to ``port_balance11911``, BUFx4 at LVT), which the tree step inserted to delay early groups on estimated wires. On the extracted wires each group lands 6 to 8 ps past the 30 ps window. ``flow/eco_port_skew.tcl`` is a new step of ``make route-repair`` (commit 261a0c9). It reads the routed base with its extracted parasitics at the slow corner alone and, in rounds, gives each clock driver of a port register that lies more than ``ROUTE_REPAIR_PORT_SKEW`` (26 ps) after the earliest the faster threshold or up to two sizes more, whichever moves its registers earliest with the worst setup slack kept at or above 0. Only when no late driver can move does it slow the drivers of the earliest registers. The repair round applies its list beside the clock-slew list. On run R's final database with the views' parasitics it resized 11 drivers in one round and narrowed the spread from 37.4 to 25.9 ps, with setup unchanged at +17.7 ps.
+
+Run S, the first route repair with this step, was stopped in its detailed route. Its port-skew session read the base 30.9 ps wide, where the final database gives 37.4 ps. The cause is the names of 32 nets. The tree step's ``insert_buffer`` gives a balance buffer and its output net one name, the SPEF reader then takes that net's nodes for pins of the instance (``pin u_cim_ingest/ungated_balance11859:91 not found``), and the net is timed without its wires. The final report renames such nets (``flow/final_report_pre.tcl``), so the sign-off and the views never met it, but every session of the repair stage did, in runs Q and R too. The extraction session of the repair stage now applies the same renaming and keeps the renamed base (commit 8e0e8c0). Runs Q and R met their sign-off with that fault in the repair's timing, because the sign-off times the final database on its own extraction.
+
+Run T
+-----
+
+Run T is ``make route-repair`` at commit 8e0e8c0 on run R's routed database, in the same ``build/`` at eight threads, because the stages up to ``finish`` did not change. The stage took 1,926 s.
+
+* The extraction session renamed 32 nets. The port-skew session then read 37.5 ps, as the clock report does, and resized 12 drivers (seven balance buffers to BUFx6f at SLVT, five ``u_ce_ingest`` write gates to ICGx4 at SLVT) to 25.4 ps, with setup at +17.5 ps before and after.
+* The clock-slew session upsized the same two clock gates as in runs Q and R (worst clock pin 65.0 ps before, 54.0 ps after).
+* The repair round resized 14 drivers, added one design-rule buffer and five hold buffers, and routed 44 nets again, ``net10536`` around the M2 blockage among them. The detailed route went from 153 violations to none in four passes. By the flow's timing, setup went from +17.5 to +17.7 ps and hold from -1.6 to +2.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run R
+     - Run T
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - Setup, SS
+     - +17.7 ps
+     - +17.7 ps
+   * - Hold, FF
+     - +2.3 ps
+     - +2.1 ps
+   * - Port-register skew, ``clk``, SS and FF (``make clock-report``)
+     - 37.4 and 24.0 ps
+     - 25.4 and 17.9 ps
+   * - Routed-design checks
+     - clock report fails
+     - every check passes
+   * - SLVT share
+     - 16.06%
+     - 16.07%
+   * - Power, TT
+     - 64.69 mW
+     - 64.69 mW
+
+``make signoff-run`` (10 threads) gave **SIGNOFF PASS** with 29 checks passing: slack 45 of 45 items (setup +17.7 ps at SS, hold +2.1 ps at FF from ``u_cim_ingest/write_data[117]`` to the data input of ``u_res_ram``), clocks 16 of 16, routing and DRC with no marker, bench 16 of 16, gate-level simulation 24 of 24, equivalence, LVS, power, IR drop (0.96% on VDD, 0.80% on VSS), mutants and faults (22 of 22). ``make views`` and ``make routed-checks`` then passed every check on the same database, each fault run failing as it must. ``runs/excerpts/t_route_repair.txt``, ``runs/excerpts/t_signoff.txt`` and ``runs/excerpts/t_routed_checks.txt`` hold the output, and the layout picture in the README is run T's.
+
+Run T is the signed-off layout of version 1.2. A clean rebuild (``make signoff`` from an empty ``build/``) runs the same stages in one go and was not repeated after commit 8e0e8c0. The stages up to ``finish`` are those of run R, whose inputs later commits do not change, and the commits after 8e0e8c0 change only comments in ``flow/eco_port_skew.tcl`` and ``flow/eco_spots.py`` among the repair stage's inputs.
