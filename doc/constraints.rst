@@ -118,5 +118,9 @@ The flow repairs against the constraints with margins of its own, set by stage i
      - 10
      - 5, and 20 at the SRAM clock pins and the input port registers
      - In run I the extracted wires into the SRAM data inputs were 14 ps faster than the global-route estimate, and those inputs, one scan input and one precoder endpoint were the only slack misses at sign-off. Run K then missed hold on five stream inputs with the larger margin on the SRAMs and scan inputs alone.
+   * - Route repair, on the extracted wires
+     - 0
+     - 2
+     - The wires are extracted, so only the gap to the sign-off's own extraction is left. Setup is repaired only where it is negative, because every change costs a detailed route. The round leaves out the pre-route hold uncertainties and the fanout limit, which the sign-off does not judge.
 
 The extra hold margin after global routing is set as a hold uncertainty on the SRAM clock pins and on the clock pins of the 529 registers that capture a stream, ring or scan input (``flow/global_route_pre.tcl``). Clock gates are left out, because an uncertainty on a gate's clock pin would reach every register behind it. A pin's uncertainty replaces the clock's, so the pins also carry the clocks' 28 ps of setup uncertainty, and the hook stops the flow if any setup slack at those cells moves or if hold moves by anything but the margin. These uncertainties exist only in the flow's session. The sign-off and the hand-off SDC read the constraints of each mode unchanged.

@@ -83,9 +83,9 @@ Layout
 
 .. image:: images/layout.png
    :width: 100%
-   :alt: Routed galena_ime of run Q, cells coloured by unit, SRAMs framed, pins by edge
+   :alt: Routed galena_ime of run T, cells coloured by unit, SRAMs framed, pins by edge
 
-The picture shows the routed database of run Q, version 1.2, after the route repair (``make picture`` on its ``6_final.odb``, fill left out). Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The SRAMs are framed, the pins are drawn outside the die in the colour of their edge, and the faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
+The picture shows the routed database of run T, version 1.2, after the route repair (``make picture`` on its ``6_final.odb``, fill left out). Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The SRAMs are framed, the pins are drawn outside the die in the colour of their edge, and the faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
 
 The data flows from west to east as the zones intend. The channel-estimate ingest lies against the west edge beside the ``ce_*`` pins, and grey hold buffers of the stream inputs line that edge. The CSI-IM ingest is split in two. One part lies at the west edge just north of the channel-estimate ingest, and the other at the north edge just west of the clock and ring pins, far from the ``cim_*`` pins. The precoder, the largest unit on the input side, fills the channels between the three input SRAMs, the band above them and the space east of ``u_res_ram`` down to the south edge.
 
