@@ -131,4 +131,4 @@ Run T is ``make route-repair`` at commit 8e0e8c0 on run R's routed database, in 
 
 ``make signoff-run`` (10 threads) gave **SIGNOFF PASS** with 29 checks passing: slack 45 of 45 items (setup +17.7 ps at SS, hold +2.1 ps at FF from ``u_cim_ingest/write_data[117]`` to the data input of ``u_res_ram``), clocks 16 of 16, routing and DRC with no marker, bench 16 of 16, gate-level simulation 24 of 24, equivalence, LVS, power, IR drop (0.96% on VDD, 0.80% on VSS), mutants and faults (22 of 22). ``make views`` and ``make routed-checks`` then passed every check on the same database, each fault run failing as it must. ``runs/excerpts/t_route_repair.txt``, ``runs/excerpts/t_signoff.txt`` and ``runs/excerpts/t_routed_checks.txt`` hold the output, and the layout picture in the README is run T's.
 
-Run T is the signed-off layout of version 1.2. A clean rebuild (``make signoff`` from an empty ``build/``) runs the same stages in one go and was not repeated after commit 8e0e8c0. The stages up to ``finish`` are those of run R, whose inputs later commits do not change, and the commits after 8e0e8c0 change only comments in ``flow/eco_port_skew.tcl`` and ``flow/eco_spots.py`` among the repair stage's inputs.
+``signoff run --release`` (12 threads) on the same build then gave SIGNOFF PASS with 30 checks, its comparison with the figures in ``runs/signoff.csv`` (17 of 17 items) among them (``runs/excerpts/t_release.txt``). Run T is the signed-off layout of version 1.2. A clean rebuild (``make signoff`` from an empty ``build/``) runs the same stages in one go and was not repeated after commit 8e0e8c0. The stages up to ``finish`` are those of run R, whose inputs later commits do not change, and the commits after 8e0e8c0 change only comments in ``flow/eco_port_skew.tcl`` and ``flow/eco_spots.py`` among the repair stage's inputs.
