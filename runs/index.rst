@@ -265,4 +265,7 @@ Run Q is ``make finish`` and ``make route-repair`` at commit c801303 on a new ma
 
 Run R is ``make finish`` and ``make route-repair`` at commit 0649752 on a new machine. The repair stage routed the net at run Q's marker again around a small M2 routing blockage, and the sign-off gave SIGNOFF PASS with 29 checks. Its routed-design checks passed except the clock report: the clk port registers lie 37.4 ps apart at the slow corner, against 30 ps. The record "Power-up reset and version 1.2" gives it in section "Run R".
 
-Run S repeated the route repair with the new port-skew step and was stopped, because its timing sessions read 32 balance buffer nets without their wires. Run T is the route repair with that fixed, at commit 8e0e8c0 on run R's routed database. It resized 12 clock drivers of the port registers, and its sign-off gave SIGNOFF PASS with 29 checks, with every routed-design check passing (port-register skew 25.4 ps at SS). ``signoff run --release`` on its build passed with 30 checks. It is the signed-off layout of version 1.2. The same record gives both in sections "Port-register skew after routing" and "Run T".
+Run S repeated the route repair with the new port-skew step and was stopped, because its timing sessions read 32 balance buffer nets without their wires. Run T is the route repair with that fixed, at commit 8e0e8c0 on run R's routed database. It resized 12 clock drivers of the port registers, and its sign-off gave SIGNOFF PASS with 29 checks, with every routed-design check passing (port-register skew 25.4 ps at SS). ``signoff run --release`` on its build passed with 30 checks. The same record gives both in sections "Port-register skew after routing" and "Run T".
+
+Run U is version 1.2 as released: one ``make signoff`` in a clean clone of commit 2c724fd with an empty ``build/``, from the RTL through the route repair stage, the views, the sign-off and the routed-design checks, in 9,523 s. It repeated run T's layout (the same DEF and netlist), gave SIGNOFF PASS with 28 checks (the lock not applicable in the clean clone) and passed every routed-design check, and ``signoff run --release`` on its build passed with 30 checks. The same record gives it in section "Run U".
+

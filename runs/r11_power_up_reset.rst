@@ -131,4 +131,18 @@ Run T is ``make route-repair`` at commit 8e0e8c0 on run R's routed database, in 
 
 ``make signoff-run`` (10 threads) gave **SIGNOFF PASS** with 29 checks passing: slack 45 of 45 items (setup +17.7 ps at SS, hold +2.1 ps at FF from ``u_cim_ingest/write_data[117]`` to the data input of ``u_res_ram``), clocks 16 of 16, routing and DRC with no marker, bench 16 of 16, gate-level simulation 24 of 24, equivalence, LVS, power, IR drop (0.96% on VDD, 0.80% on VSS), mutants and faults (22 of 22). ``make views`` and ``make routed-checks`` then passed every check on the same database, each fault run failing as it must. ``runs/excerpts/t_route_repair.txt``, ``runs/excerpts/t_signoff.txt`` and ``runs/excerpts/t_routed_checks.txt`` hold the output, and the layout picture in the README is run T's.
 
-``signoff run --release`` (12 threads) on the same build then gave SIGNOFF PASS with 30 checks, its comparison with the figures in ``runs/signoff.csv`` (17 of 17 items) among them (``runs/excerpts/t_release.txt``). Run T is the signed-off layout of version 1.2. A clean rebuild (``make signoff`` from an empty ``build/``) runs the same stages in one go and was not repeated after commit 8e0e8c0. The stages up to ``finish`` are those of run R, whose inputs later commits do not change, and the commits after 8e0e8c0 change only comments in ``flow/eco_port_skew.tcl`` and ``flow/eco_spots.py`` among the repair stage's inputs.
+``signoff run --release`` (12 threads) on the same build then gave SIGNOFF PASS with 30 checks, its comparison with the figures in ``runs/signoff.csv`` (17 of 17 items) among them (``runs/excerpts/t_release.txt``). Run T came from two make invocations at two commits: ``make finish`` of run R at commit 0649752 and the route repair at commit 8e0e8c0. Section "Run U" gives the one ``make signoff`` from a clean checkout that followed.
+
+Run U
+-----
+
+Run U is one ``make signoff`` in a clean clone of commit 2c724fd, with ``build/`` a new, empty folder, at the thread counts that the Makefile sets (eight for the flow and the route repair, eight for ``signoff run``). It built the layout from the RTL to the GDS, ran the route repair stage, wrote the hand-off views, ran ``signoff run --record`` and then the routed-design checks, and ended with "signoff: every check passed" and exit status 0 after 9,523 s. Stage times: synthesis 181 s, floorplan 44 s, global placement 439 s, placement 93 s, placement repair 112 s, clock tree 269 s, global route 1,301 s, detailed route 2,026 s, finish 292 s, route repair 2,258 s. ``make ci`` ran beside it on another clean clone of the same commit, at a lower priority, and passed in 1,182 s.
+
+Run U gives run T's layout. Its synthesized netlist and its routed database ``5_route.odb`` are byte for byte those of run R, and after the route repair its ``6_final.def`` and ``6_final.v`` are those of run T. Its ``6_final.gds`` has the same 12,857,925 records as run T's and differs only in the date stamps of the library and of its 204 structures. The route repair stage printed the same lines as in run T, in another order (the same 12 port-register clock drivers and two clock gates resized, one design-rule buffer and five hold buffers, 44 nets routed again, 153 violations to none in four passes, setup +17.7 ps and hold +2.1 ps by the flow's timing). The views are byte for byte run T's, except the date line of the SPEF.
+
+``signoff run`` gave **SIGNOFF PASS** with 28 checks passing. Its figures are run T's in every item of the report but the time of the RTL simulation: slack 45 of 45 items (setup +17.7 ps at SS, hold +2.1 ps at FF, from ``u_cim_ingest/write_data[117]`` to the data input of ``u_res_ram``), clocks 16 of 16, routing and DRC with no marker, bench 16 of 16, gate-level simulation 24 of 24, equivalence, LVS, power 64.69 mW at TT, IR drop 0.96% on VDD and 0.80% on VSS, mutants and faults (22 of 22). The lock check was not applicable, because the clean clone had no locked limits to compare, and ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``record`` were not applicable as in run T. ``--record`` wrote the same 15 figures that ``runs/signoff.csv`` already held, so the file did not change. The routed-design checks passed: the views check, scan shift (24 chains), four-state reset, SLVT share, the routed floorplan check, the clock report (port-register skew 25.4 ps at SS and 17.9 ps at FF) and loop slack, with each fault run failing as it must. ``runs/excerpts/u_make_signoff.txt`` holds the output.
+
+``signoff run --release`` (12 threads) on run U's build, from a clone of the same commit with the locked limits present, then gave SIGNOFF PASS with 30 checks, the lock (2 of 2 items) and the comparison with ``runs/signoff.csv`` (17 of 17 items) among them (``runs/excerpts/u_release.txt``). Run U is the signed-off layout of version 1.2.
+
+``make picture`` and ``make unit-cells`` on run U's ``6_final.odb`` gave the README's picture and the specification's table of cells by unit (94,803 cells without the taps).
+
