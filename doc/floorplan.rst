@@ -83,9 +83,9 @@ Layout
 
 .. image:: images/layout.png
    :width: 100%
-   :alt: Routed galena_ime of run T, cells coloured by unit, SRAMs framed, pins by edge
+   :alt: Routed galena_ime of run U, cells coloured by unit, SRAMs framed, pins by edge
 
-The picture shows the routed database of run T, version 1.2, after the route repair (``make picture`` on its ``6_final.odb``, fill left out). Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The SRAMs are framed, the pins are drawn outside the die in the colour of their edge, and the faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
+The picture shows the routed database of run U, version 1.2, after the route repair (``make picture`` on its ``6_final.odb``, fill left out). Every standard cell is coloured by its unit, and the cells that the flow adds (clock tree, repair and hold buffers, scan port buffers, tie cells and taps) are grey. The SRAMs are framed, the pins are drawn outside the die in the colour of their edge, and the faint tint over the die is the reserved M7 tracks, one in three, which lie too close together to be drawn apart at this scale.
 
 The data flows from west to east as the zones intend. The channel-estimate ingest lies against the west edge beside the ``ce_*`` pins, and grey hold buffers of the stream inputs line that edge. The CSI-IM ingest is split in two. One part lies at the west edge just north of the channel-estimate ingest, and the other at the north edge just west of the clock and ring pins, far from the ``cim_*`` pins. The precoder, the largest unit on the input side, fills the channels between the three input SRAMs, the band above them and the space east of ``u_res_ram`` down to the south edge.
 
@@ -198,7 +198,7 @@ The static drop limit is 3% of the supply on each rail, which is 21 mV at the ty
      -
      - 4.77
 
-The drop inside the block is therefore about 0.7% of the supply (run T measured 0.96% on VDD), and the rest of the 3% is left to the level above, whose drop adds to it. Inside each SRAM the current reaches the M5 straps through its 110 M4 supply strips, about 27 uA per V4 cut, which adds 0.3 mV. The pitches of M8 and M9 cost no signal tracks. The M5 straps take 6 of every 120 M5 tracks, and this is what keeps their pitch at 5.76 um rather than finer.
+The drop inside the block is therefore about 0.7% of the supply (run U measured 0.96% on VDD), and the rest of the 3% is left to the level above, whose drop adds to it. Inside each SRAM the current reaches the M5 straps through its 110 M4 supply strips, about 27 uA per V4 cut, which adds 0.3 mV. The pitches of M8 and M9 cost no signal tracks. The M5 straps take 6 of every 120 M5 tracks, and this is what keeps their pitch at 5.76 um rather than finer.
 
 Scan chains
 -----------
@@ -261,7 +261,7 @@ The clk pin is at the middle of the north edge. The tree builder starts there an
 
 The sinks of that tree are the clock gates and the few ungated registers, so gated and ungated registers share the trunk and every level above the leaves. Before the tree is built, ``flow/cts_gates.tcl`` splits the registers of each of the 249 clock gates by location, by halves along the longer side, until a group has at most 24 registers in a box of at most 40 um half-perimeter. The gate is cloned for each further group, with the same clock, enable and test enable, moved to the middle of its group and sized for its load (``ICGx2`` up to 6 registers, ``ICGx3`` up to 14, ``ICGx4`` above). In run P this gave 848 gates in 848 groups, and each gate drives its registers directly. No delay buffers are added to balance one branch against another (``-no_insertion_delay``).
 
-A gate adds its own delay (about 35 to 45 ps at the slow corner) below the leaf, so the 229 ungated ``clk`` registers would be clocked that much early. ``flow/cts_balance.tcl`` gives each leaf net's ungated registers one BUFx4 of their own, which brought their mean from 306.2 to 342.1 ps against 350.3 ps for the gated registers in run P. It then delays the early port registers. For each leaf net it puts a BUFx4 between the net and the early port registers on it, in rounds, until no group can take another buffer without passing the latest port register. A buffer moves a group by about 25 ps, which is too coarse for the last few picoseconds, so the step then sizes the gates of the port registers one step a round, from ``ICGx1`` to ``ICGx5``. The gate of a group among the latest grows, the gate of a group among the earliest shrinks, and the rounds stop when the spread is within 16 ps on the placement estimate or no gate can change. On run P's placement this changed 28 gates and took the spread from 29.3 to 27.5 ps, after 15 port buffers. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival at the registers, and setup and hold are repaired at both corners. Routing can widen the spread again, so the route repair stage measures it on the extracted wires at the slow corner and resizes the clock drivers of the latest port registers (``flow/eco_port_skew.tcl``). In run T the routed wires had spread them to 37.5 ps, and 12 resized drivers, most of them the port buffers above, brought the spread to 25.4 ps at the slow corner and 17.9 ps at the fast corner (``make clock-report``).
+A gate adds its own delay (about 35 to 45 ps at the slow corner) below the leaf, so the 229 ungated ``clk`` registers would be clocked that much early. ``flow/cts_balance.tcl`` gives each leaf net's ungated registers one BUFx4 of their own, which brought their mean from 306.2 to 342.1 ps against 350.3 ps for the gated registers in run P. It then delays the early port registers. For each leaf net it puts a BUFx4 between the net and the early port registers on it, in rounds, until no group can take another buffer without passing the latest port register. A buffer moves a group by about 25 ps, which is too coarse for the last few picoseconds, so the step then sizes the gates of the port registers one step a round, from ``ICGx1`` to ``ICGx5``. The gate of a group among the latest grows, the gate of a group among the earliest shrinks, and the rounds stop when the spread is within 16 ps on the placement estimate or no gate can change. On run P's placement this changed 28 gates and took the spread from 29.3 to 27.5 ps, after 15 port buffers. The constraints are then read again with the tree built, so that the port budgets count from the mean arrival at the registers, and setup and hold are repaired at both corners. Routing can widen the spread again, so the route repair stage measures it on the extracted wires at the slow corner and resizes the clock drivers of the latest port registers (``flow/eco_port_skew.tcl``). In run U the routed wires had spread them to 37.5 ps, and 12 resized drivers, most of them the port buffers above, brought the spread to 25.4 ps at the slow corner and 17.9 ps at the fast corner (``make clock-report``).
 
 The SRAM clock pins are taken off the clk net before the tree is built (``flow/cts_pre.tcl``), because the tree builder would otherwise put them on a macro tree of their own, clocked earlier than the flops. After the tree, ``flow/cts_post.tcl`` gives each SRAM clock pin a BUFx4 beside the SRAM, driven from the nearest leaf net, so that the SRAM is clocked one cell after the leaf like the gated registers. The clock slew target of the tree and its repair is 75 ps at the slow corner (``CTS_CLOCK_SLEW``), set for the limit of 60 ps at the typical corner.
 

@@ -70,7 +70,7 @@ The modem routes its sample buses across the block on one third of the M7 tracks
    * - ``-bloat_factor 0``
      - every shape as it is in the database: cell shapes, wires, via landings and supply straps
 
-The views use ``-bloat_factor 0``, which also writes every cell's M1 shapes and the threshold implant layers (137 MB in run T). ``scripts/views_compact_lef.py`` then covers M1 to M6 with one obstruction each, 0.5 um inside the die edge so that the edge pins on M4 and M5 stay reachable, and leaves out the implant layers. It keeps the real shapes of V6, M7, V7, M8, V8 and M9 (``VIEWS_COVERED_LAYERS`` and ``VIEWS_REAL_LAYERS`` in ``views.mk``). Your router therefore sees the block's real M7: signal wires on the two owned tracks of every three, and the landings of the power via stacks, each one track wide on a track with ``k`` mod 3 equal to 0. The unmerged abstract stays beside it as ``galena_ime_shapes.lef``.
+The views use ``-bloat_factor 0``, which also writes every cell's M1 shapes and the threshold implant layers (137 MB in run U). ``scripts/views_compact_lef.py`` then covers M1 to M6 with one obstruction each, 0.5 um inside the die edge so that the edge pins on M4 and M5 stay reachable, and leaves out the implant layers. It keeps the real shapes of V6, M7, V7, M8, V8 and M9 (``VIEWS_COVERED_LAYERS`` and ``VIEWS_REAL_LAYERS`` in ``views.mk``). Your router therefore sees the block's real M7: signal wires on the two owned tracks of every three, and the landings of the power via stacks, each one track wide on a track with ``k`` mod 3 equal to 0. The unmerged abstract stays beside it as ``galena_ime_shapes.lef``.
 
 The flow keeps its router off the reserved tracks with one M7 routing obstruction per track, one track wide over the whole die height. These are no metal of the block, but the stock abstract writes each of them into OBS. ``scripts/write_views.tcl`` therefore deletes them in its session before it writes the abstract, and leaves the database untouched. It deletes only obstructions that are one track wide, span the die height and sit on a reserved track. Any other obstruction is kept, and the check below reports it if it lies on a reserved track.
 
@@ -159,16 +159,16 @@ Checking the views
 
 The track period and index are read from the flow settings (``M7_RESERVED_PERIOD``, ``M7_RESERVED_INDEX``). ``make views-check-fault`` copies the abstract with its first M7 obstruction moved onto the nearest reserved track (``tests/views/move_obs.py``) and passes only if the check then fails with ``FAIL lef tracks: 1 faults, first: OBS M7 shape ... lies on reserved track``.
 
-Views of run T
+Views of run U
 --------------
 
-The views of version 1.2 are written by ``make views`` after ``make route-repair`` of run T, from the database that the flow leaves in ``build/flow/results/asap7/galena_ime/base/6_final.odb``, with the parasitics extracted from it. Version 1.2 is built from the RTL by the flow, so its cells, wires, parasitics and timing models are new. Its outline, pins, pin order and supply straps are those of versions 1.0 and 1.1, so the abstract has the same size and pins, and no port is added or removed. The figures below are those of run T's views.
+The views of version 1.2 are written by ``make views`` in the ``make signoff`` of run U, after the route repair stage, from the database that the flow leaves in ``build/flow/results/asap7/galena_ime/base/6_final.odb``, with the parasitics extracted from it. Version 1.2 is built from the RTL by the flow, so its cells, wires, parasitics and timing models are new. Its outline, pins, pin order and supply straps are those of versions 1.0 and 1.1, so the abstract has the same size and pins, and no port is added or removed. The figures below are those of run U's views.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run T
+     - Run U
    * - Reserved-track obstructions left out of the abstract
      - 1,282, and no other obstruction
    * - M7 shapes in the abstract, all beside the reserved tracks
@@ -188,7 +188,7 @@ The changes that you can see against the views of version 1.1 are these:
 
 * ``galena_ime.v`` holds no spare cells, because version 1.2 has none. Its scan chains hold 503 or 504 flops (Galena-IME integration, section "Scan").
 * The ring's configuration request flop (``u_ring/u_config_request/data_out$_DFF_PP0_``, a ``DFFASRHQNx1_ASAP7_75t_L``) has an asynchronous clear from the ring's reset synchronizer and is not on a scan chain.
-* The timing models are written from run T's layout and parasitics, so their arcs and the clock-tree figures below are new.
+* The timing models are written from run U's layout and parasitics, so their arcs and the clock-tree figures below are new.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +224,6 @@ To build the views of version 1.2, run ``make signoff`` in a checkout of version
    make views-check
    make views-check-fault
 
-In run T these checks ran in ``make routed-checks`` and passed, and the fault run failed as it must (``runs/excerpts/t_routed_checks.txt``).
+In run U these checks ran in the routed-design checks of ``make signoff`` and passed, and the fault run failed as it must (``runs/excerpts/u_make_signoff.txt``).
 
 The views are rebuilt, not committed. Those of version 1.1 come from ``make signoff`` at commit 21933d7, which rebuilds version 1.0 and applies the ECO, and those of version 1.0 from ``make signoff`` at commit 8001ea9. The models were not compared with a flat timing run of the netlist and its SPEF, and their arcs through the SRAMs are estimates.

@@ -3,7 +3,7 @@ Galena-IME integration
 
 Galena-IME is the NZP-CSI-RS interference measurement engine of the modem, hardened as the block ``galena_ime`` on ASAP7 for 941 ps (1.0625 GHz) at the slow corner. The modem places two copies, one per carrier group, and each copy has its own clocks, resets, streams, register ring and scan ports. The views that you place and time are described in the Galena-IME hand-off views, and what the ports carry is given in the Galena-IME interface.
 
-Version 1.2 is built by the flow from the RTL (run T), with its own placement, clock tree and routing. It has the outline, pins, pin order, power grid and floorplan settings of versions 1.0 and 1.1, so a copy takes the same place at your level, and it has no spare cells. Against version 1.1 it changes the configuration crossing so that a short core reset at power-up cannot copy an unwritten configuration (run record "Power-up reset and version 1.2"). That change adds the power-up rule in section "Resets". The status word has been 72 bits wide since version 1.1 (section "Status word"). Measured figures below are run T's, the signed-off layout of version 1.2 (run record "Power-up reset and version 1.2"). A figure that run T does not give names the run that it comes from.
+Version 1.2 is built by the flow from the RTL (run U), with its own placement, clock tree and routing. It has the outline, pins, pin order, power grid and floorplan settings of versions 1.0 and 1.1, so a copy takes the same place at your level, and it has no spare cells. Against version 1.1 it changes the configuration crossing so that a short core reset at power-up cannot copy an unwritten configuration (run record "Power-up reset and version 1.2"). That change adds the power-up rule in section "Resets". The status word has been 72 bits wide since version 1.1 (section "Status word"). Measured figures below are run U's, the signed-off layout of version 1.2 (run record "Power-up reset and version 1.2"). A figure that run U does not give names the run that it comes from.
 
 Outline and orientation
 -----------------------
@@ -130,7 +130,7 @@ The specification's static drop limit is 3% of the supply on each rail, 21 mV at
 
    * - Rail
      - Limit
-     - Drop in the block, run T
+     - Drop in the block, run U
      - Left for the modem level
    * - VDD
      - 3%, 21 mV
@@ -141,14 +141,14 @@ The specification's static drop limit is 3% of the supply on each rail, 21 mV at
      - 0.80% (5.62 mV)
      - 2.20% (15.4 mV)
 
-One copy takes 64.69 mW with the sustained workload at the typical corner in run T, and the figure is an estimate, because the SRAM share rests on estimates. The Galena-IME specification, section "Power", splits the figure by group.
+One copy takes 64.69 mW with the sustained workload at the typical corner in run U, and the figure is an estimate, because the SRAM share rests on estimates. The Galena-IME specification, section "Power", splits the figure by group.
 
 Clocks
 ------
 
 ``clk`` (941 ps) and ``ring_clk`` (10 ns) are asynchronous in operation and need no balance against each other. Either clock may stop outside reset. The other domain goes on, a configuration request waits until ``clk`` runs again, and the status word is not refreshed while ``clk`` is stopped. In mode ``shift`` both come from the tester at 10 ns, in phase at the pins, as ``constraints/shift.sdc`` assumes.
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. Deliver the clock to the pin of a copy earlier than to your registers that exchange data with it, by the mean insertion delay below. The figures are run T's, from ``make clock-report`` on the final database with its extracted parasitics. Each run of the flow builds its own clock tree, so take them again from the views of the build that you place. The timing model of each corner, the typical one included, carries the earliest and latest arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin. The port-register spread is the difference in arrival between the earliest and latest registers that capture or launch a port of the clock's interfaces.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. Deliver the clock to the pin of a copy earlier than to your registers that exchange data with it, by the mean insertion delay below. The figures are run U's, from ``make clock-report`` on the final database with its extracted parasitics. Each run of the flow builds its own clock tree, so take them again from the views of the build that you place. The timing model of each corner, the typical one included, carries the earliest and latest arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin. The port-register spread is the difference in arrival between the earliest and latest registers that capture or launch a port of the clock's interfaces.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ The block is timed with every input driven by ``BUFx2_ASAP7_75t_L`` and every ou
    * - Ports
      - Clock
      - Budget, in and out
-     - Run T, both modes, every corner
+     - Run U, both modes, every corner
    * - ``ce_*``, with ``ce_tready``
      - ``clk``
      - 376 ps
@@ -219,7 +219,7 @@ The block is timed with every input driven by ``BUFx2_ASAP7_75t_L`` and every ou
      - 5 ns
      - met at setup and hold
 
-The functional ports keep their budgets in both modes. The last column is the sign-off of run T. Run T met every port budget at setup and hold, and its least hold margin, +2.1 ps at the fast corner, lies inside the block, from ``u_cim_ingest/write_data[117]`` to the data input of ``u_res_ram``. In mode ``func`` the scan ports are held to half the ``clk`` period, with ``scan_en`` and ``test_mode`` at 0, and they carry no data.
+The functional ports keep their budgets in both modes. The last column is the sign-off of run U. Run U met every port budget at setup and hold, and its least hold margin, +2.1 ps at the fast corner, lies inside the block, from ``u_cim_ingest/write_data[117]`` to the data input of ``u_res_ram``. In mode ``func`` the scan ports are held to half the ``clk`` period, with ``scan_en`` and ``test_mode`` at 0, and they carry no data.
 
 Resets
 ------
@@ -259,7 +259,7 @@ Scan
 
 The block has full scan in 24 chains. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, with a ``BUFx2_ASAP7_75t_L`` behind each port. For shift, hold ``scan_en`` and ``test_mode`` at 1 and run ``clk`` and ``ring_clk`` together at 10 ns (100 MHz) from one tester source. ``scan_en`` also enables every clock gate, and ``test_mode`` makes ``rst_n`` and ``ring_rst_n`` drive the internal resets directly, so the tester controls the resets as plain inputs. In operation hold both at 0, because the block is timed with both at 0. Change them only with a full 10 ns before the next clock edge, which is the bound that ``constraints/flow.sdc`` gives them. No sign-off mode times their change.
 
-The 12,094 scan flops of run T are cut into 22 chains of 504 and 2 of 503 by ``flow/scan_stitch.tcl`` and again by ``flow/scan_reorder.tcl``. The ``ring_clk`` flops come first, so the chains at the low indices hold only ``ring_clk`` flops and one chain passes to ``clk`` through a DLLx1 lockup latch on the clock of its last ``ring_clk`` flop. Every stage inverts, because the SDFH flops have only an inverting output, so a chain of odd length gives back the inverse of what was shifted in. The ring's configuration request flop and the reset synchronizers are not on the chains.
+The 12,094 scan flops of run U are cut into 22 chains of 504 and 2 of 503 by ``flow/scan_stitch.tcl`` and again by ``flow/scan_reorder.tcl``. The ``ring_clk`` flops come first, so the chains at the low indices hold only ``ring_clk`` flops and one chain passes to ``clk`` through a DLLx1 lockup latch on the clock of its last ``ring_clk`` flop. Every stage inverts, because the SDFH flops have only an inverting output, so a chain of odd length gives back the inverse of what was shifted in. The ring's configuration request flop and the reset synchronizers are not on the chains.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ The 12,094 scan flops of run T are cut into 22 chains of 504 and 2 of 503 by ``f
      - ``clk``
      - the inverse of the bits shifted in
 
-Run T has 2,447 scan flops on ``ring_clk`` and 9,647 on ``clk`` (the flow's stitch and reorder logs), so ``scan_in[0]`` to ``scan_in[4]`` drive ``ring_clk`` flops and ``scan_out[0]`` to ``scan_out[3]`` are driven by ``ring_clk`` flops. The latch adds no shift cycle, so a pattern takes 504 shift cycles. The chains are stitched again in every run of the flow, so a chain's flops and their order belong to one build, while the lengths follow from the flop count. The shift time and the choice of 24 chains are derived in the Galena-IME floorplan, section "Scan chain plan".
+Run U has 2,447 scan flops on ``ring_clk`` and 9,647 on ``clk`` (the flow's stitch and reorder logs), so ``scan_in[0]`` to ``scan_in[4]`` drive ``ring_clk`` flops and ``scan_out[0]`` to ``scan_out[3]`` are driven by ``ring_clk`` flops. The latch adds no shift cycle, so a pattern takes 504 shift cycles. The chains are stitched again in every run of the flow, so a chain's flops and their order belong to one build, while the lengths follow from the flop count. The shift time and the choice of 24 chains are derived in the Galena-IME floorplan, section "Scan chain plan".
 
 Spare cells
 -----------
@@ -295,11 +295,11 @@ Version 1.2 has no spare cells. The flow places none, so a later change to versi
 Known weak points
 -----------------
 
-The README gives the targets of version 1.2 against the measured results of run T. The points that bear on integration are these:
+The README gives the targets of version 1.2 against the measured results of run U. The points that bear on integration are these:
 
 * The stream inputs have a small hold margin at the fast corner at a minimum input delay of 0. Keep your own hold margin at the ``ce_`` and ``cim_`` pins, since your drivers and wires set the real minimum delay.
-* The ``clk`` port registers spread over 25.4 ps at the slow corner in run T, against the specification's 30 ps. The routed wires had spread them to 37.5 ps, and the route repair stage resized their clock drivers. Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other.
+* The ``clk`` port registers spread over 25.4 ps at the slow corner in run U, against the specification's 30 ps. The route repair stage resizes their clock drivers to keep them inside it. Because the budgets count from the mean, a port register away from the mean gains on one side of its budget and loses as much on the other.
 * No mode times a capture cycle across the clocks. Hold between ``ring_clk`` and ``clk`` registers is cut in both modes, because the clocks are asynchronous in ``func`` and the scan flops take no data in ``shift``. Pulse only one of the two clocks in a capture cycle, or mask the flops that capture from the other clock.
 * The SRAM models have a typical view only, so every timing arc through an SRAM, the static drop and the power are estimates.
 * The timing models leave out the block's OCV derate and clock uncertainty, which you apply at your level (Galena-IME hand-off views, section "Timing models").
-* Hold at the fast corner is met by 2.1 ps at worst in run T, inside the block.
+* Hold at the fast corner is met by 2.1 ps at worst in run U, inside the block.

@@ -252,13 +252,13 @@ LVT is the base threshold for flip-flops and clock buffers. SLVT is allowed wher
 Power
 -----
 
-Power is measured at the typical corner on the routed design with its extracted parasitics and the activity of the testbench's sustained workload (``test=workload``, mode ``func``, ``clk`` at 941 ps), by the sign-off's power check. In run T the workload (23,006 cycles) annotated every pin that the sign-off counts, and one copy took 64.69 mW.
+Power is measured at the typical corner on the routed design with its extracted parasitics and the activity of the testbench's sustained workload (``test=workload``, mode ``func``, ``clk`` at 941 ps), by the sign-off's power check. In run U the workload (23,006 cycles) annotated every pin that the sign-off counts, and one copy took 64.69 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Run T (mW)
+     - Run U (mW)
    * - Clock network
      - 5.03
    * - Sequential
@@ -270,14 +270,14 @@ Power is measured at the typical corner on the routed design with its extracted 
    * - Total
      - 64.69
 
-The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to the figure from each SRAM's typical-only Liberty view. The static drop of run T is 0.96% on VDD (6.72 mV, worst at 202.4, 70.5 um) and 0.80% on VSS (5.62 mV, worst at 83.3, 76.1 um), against 3% on each rail, from the sign-off's IR drop check.
+The SRAM figure is an estimate. The sign-off adds the statement of work's estimates (6 mW for each 256x128, 4 mW for the 256x64, 34 mW for the six) to the figure from each SRAM's typical-only Liberty view. The static drop of run U is 0.96% on VDD (6.72 mV, worst at 202.4, 70.5 um) and 0.80% on VSS (5.62 mV, worst at 83.3, 76.1 um), against 3% on each rail, from the sign-off's IR drop check.
 
 Sizing
 ------
 
 ``LANES`` is the size lever, allowed from 3 to 5. It also sets the throughput, one interferer vector every ``ceil(10 / LANES)`` cycles, and the target of 3 cycles holds at four or five lanes. The statement of work estimated about 50,000 placed cells, and the first floorplan was derived from about 9,500 scan flip-flops and 40,500 other cells. The first synthesis at four lanes gave 91,182 cells, and a lane costs about 3,500, so three lanes would give about 88,000 and five about 95,000 (run record "Sizing at the first synthesis and placement"). No setting of the lever comes near the estimate, and three lanes would miss the throughput target, so ``LANES`` is 4 and the planned size is corrected to about 89,000 synthesized and 97,000 placed cells. The design is neither padded nor cut to move the count.
 
-The table gives the standard cells of run T in its final database (``6_final.odb``, ``make unit-cells``), by unit. Cells that the flow adds are counted apart from the units. Filler and decap cells (131,917 cells, 15,901.4 um²) and the six SRAMs (7,724.6 um²) are not counted.
+The table gives the standard cells of run U in its final database (``6_final.odb``, ``make unit-cells``), by unit. Cells that the flow adds are counted apart from the units. Filler and decap cells (131,917 cells, 15,901.4 um²) and the six SRAMs (7,724.6 um²) are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -343,4 +343,4 @@ The table gives the standard cells of run T in its final database (``6_final.odb
      - 100,429
      - 13,219.7
 
-Without its taps, run T has 94,803 cells. The estimate undercounted the precoder and the SINR front end most. Together they hold about 42,300 cells, against about 16,100 and 21,600 at the first synthesis. The ring and the core's active table hold a 1,185-bit shift register with its update register, almost every register has a synchronous reset, and every register group has a clock gate.  Area recovery, for example dropping the reset of datapath registers, has not been done.
+Without its taps, run U has 94,803 cells. The estimate undercounted the precoder and the SINR front end most. Together they hold about 42,300 cells, against about 16,100 and 21,600 at the first synthesis. The ring and the core's active table hold a 1,185-bit shift register with its update register, almost every register has a synchronous reset, and every register group has a clock gate.  Area recovery, for example dropping the reset of datapath registers, has not been done.
